@@ -297,7 +297,8 @@ packets never re-evaluate. A candidate does not change any slot, so the same pai
 again by a later re-evaluation.
 
 An expiry is found by the age scrub, which visits every symbol at least once in every 524,288
-cycles (655 us), whatever the load, and by every event of the symbol. An expiry can therefore go
+cycles (655 us), whatever the load, and by every quote and every add of the symbol. Cancels and
+configuration packets do not look at the sources. An expiry can therefore go
 unnoticed for at most 655 us plus the pipeline. When the scrub finds an expiry that changes the
 NBBO while the shard has no room for a candidate, it clears the valid bits and marks the symbol
 pending. A pending symbol is re-evaluated at its next add, quote or scrub visit that has room,
@@ -354,7 +355,7 @@ Reset
 ``rst_n`` is asynchronous. Inside, it is synchronized and stretched, so the internal reset lasts
 until 16 cycles after ``rst_n`` has been seen high, however short the pulse. During the internal
 reset every ``_ready`` output and ``cross_valid`` are low, and every input request is ignored.
-After it each shard clears its SRAMs, which takes 256 cycles, and then the ports open: every
+After it each shard clears the symbol state in its SRAMs, which takes 256 cycles, and then the ports open: every
 ``_ready`` rises at most 400 cycles after ``rst_n`` rises, and a request in the first cycle with
 ``_ready`` high is accepted. A reset in the middle of traffic discards every event and candidate
 in flight and all symbol state, and returns the configuration registers to their reset values.
