@@ -1,0 +1,53 @@
+# Global and detailed placement, timed at the slow corner
+
+read_db $::env(STAGE_INPUT)
+source $::env(TOP_FLOW)/views.tcl
+read_sdc $::env(PROJECT_ROOT)/constraints/damodar_peg_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Until the tree is built, each shard's clock pin is taken its published latency ahead of the
+# top's registers, where the clock plan puts it, so that boundary paths read as they will.
+set_clock_latency [expr {-$::env(SHARD_LATENCY)}] [get_pins u_shard_*/core_clk]
+
+# Synthesis ties one constant to the whole die. Each load gets a tie cell of its own, before the
+# buffers between ties and ports go.
+repair_tie_fanout -separation 1 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# Synthesis buffers go, so that placement and repair choose their own.
+remove_buffers
+
+global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) \
+  -pad_left 1 -pad_right 1
+
+# Repair leaves nets under case analysis alone, so the test controls, which span the die to every
+# shard, are freed for it and held again afterwards.
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# A second round mends the slew of long wires whose buffers legalization moved.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+set_case_analysis 0 $test_controls
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+report_worst_slack -max > $reports/place_timing.rpt
+report_tns >> $reports/place_timing.rpt
+report_worst_slack -min >> $reports/place_timing.rpt
+report_tns -min >> $reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded \
+  >> $reports/place_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $reports/place_timing.rpt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.rpt
+
+write_db $::env(STAGE_OUTPUT)

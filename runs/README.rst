@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup figures are at SS (0.63 V,
+100 C) and hold figures at FF, both with 5% OCV, 10% on the SRAM, 40 ps setup and 8 ps hold
+uncertainty. Placed figures have ideal clocks and parasitics estimated from placement, and the
+SRAM has only a typical view, so every figure here is an estimate. Overflow is the global
+placer's routing estimate, since nothing is routed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`shard-01`
+     - detailed placement
+     - +171.0
+     - 0
+     - -14.4
+     - 0.193
+     - not routed
+     - 14,242
+   * - :doc:`shard-02`
+     - detailed placement
+     - +236.8
+     - 0
+     - -11.0
+     - 0.195
+     - not routed
+     - 14,335
+   * - :doc:`shard-02`
+     - clock tree, no repair
+     - -105.0
+     - -282.1
+     - -148.6 (SS)
+     - 0.195
+     - not routed
+     - not taken
+
+Both runs are of peg_shard. WNS and TNS are those of functional mode. Shift and capture mode
+have 5.6 ns of setup slack, and the same hold misses as functional mode. Area is the placed
+cells, taps and SRAMs. Hold figures come before any hold repair. The clock tree row has
+propagated clocks and times the slow corner alone.
+
+.. image:: peg_shard_placed.png
+   :width: 400
+
+The picture shows the placed shard of run shard-02, made by ``make picture-peg_shard``. The
+seven SRAMs stand along the north edge with the pins on the east edge.
