@@ -181,6 +181,8 @@ SHARD_LIB_SLOW ?= $(SHARD)/peg_shard_slow.lib
 $(SHARD_LEF) $(SHARD_LIB_SLOW) &:
 	$(MAKE) --no-print-directory abstract-peg_shard
 
+include mk/model.mk
+
 LEVELS := peg_shard
 ifneq ($(wildcard mk/damodar_peg.mk),)
 include mk/damodar_peg.mk

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Checks run on every landing. Each step passes, fails, or is open when its key stands in signoff/pending.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out/status"
+
+# open items of the project's own checks: pending rows whose key has no colon
+pending_key() {
+  [ -f signoff/pending ] && grep -Eq "^$1[[:space:]]" signoff/pending
+}
+
+# run one step, log it and write its status
+step() {
+  local key=$1
+  shift
+  local log="$out/$key.log"
+  local start=$SECONDS
+  local status=fail
+  echo "ci: $key started: $*"
+  if "$@" >"$log" 2>&1; then
+    status=pass
+  fi
+
+  # a signoff run that exits 0 must still end on a verdict line
+  if [ "$status" = pass ] && [ "$1" = signoff ] && ! tail -n 5 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'; then
+    status=fail
+  fi
+
+  echo "$status $((SECONDS - start))" >"$out/status/$key"
+  echo "ci: $key finished: $status in $((SECONDS - start)) s"
+}
+
+# function at both levels, mutants included, beside the flow
+step top_function signoff run signoff/damodar_peg.toml --only lock,design,bench,mutants -j 5 --out "$out/top_function" &
+step shard_function signoff run signoff/peg_shard.toml --only lock,design,bench,mutants -j 4 --out "$out/shard_function" &
+
+# shard through global placement and chain stitching, with its design and floorplan checks
+step shard_flow make --no-print-directory ci-flow
+step shard_early signoff run signoff/peg_shard.toml --early build/peg_shard/3_2_stitch.odb -j 2 --out "$out/shard_early"
+
+# The top is judged on its synthesized netlist, which needs the shard's placed abstract. Its
+# early run has no shard views, so paths into the shards are left to the whole run.
+step top_synth make --no-print-directory synth-damodar_peg
+step top_early signoff run signoff/damodar_peg.toml --early build/damodar_peg/1_synth.v -D shard_views="$out/no_views" -j 2 --out "$out/top_early"
+
+wait
+
+# summary
+passed=0
+failed=0
+open=0
+for key in top_function shard_function shard_flow shard_early top_synth top_early; do
+  log="$out/$key.log"
+  echo "---- $key"
+  if [ ! -f "$out/status/$key" ]; then
+    echo "ci: $key left no status"
+    failed=$((failed + 1))
+    continue
+  fi
+  tail -n 12 "$log"
+  read -r status seconds <"$out/status/$key"
+  if [ "$status" = pass ]; then
+    passed=$((passed + 1))
+    echo "ci: $key passed in $seconds s"
+  elif pending_key "$key"; then
+    open=$((open + 1))
+    echo "ci: $key failed and is listed in signoff/pending"
+  else
+    failed=$((failed + 1))
+    echo "ci: $key FAILED in $seconds s"
+  fi
+done
+
+echo "ci: $open open"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
