@@ -43,7 +43,7 @@ step shard_early signoff run signoff/peg_shard.toml --early build/peg_shard/3_2_
 
 # The top is judged on its synthesized netlist, which needs the shard's placed abstract. Its
 # early run has no shard views, so paths into the shards are left to the whole run.
-step top_synth make --no-print-directory synth-damodar_peg
+step top_synth make --no-print-directory abstract-peg_shard synth-damodar_peg
 step top_early signoff run signoff/damodar_peg.toml --early build/damodar_peg/1_synth.v -D shard_views="$out/no_views" -j 2 --out "$out/top_early"
 
 wait
