@@ -57,7 +57,7 @@ SHARD_ORFS_REPORTS := $(SHARD)/orfs/reports/asap7/peg_shard/base
 
 # Each own stage reads the previous database and writes its own.
 shard_stage = $(STAGE) $(SHARD) $(1) $(SHARD)/$(1).odb \
-  "$(2) $(COMMON_TCL) flow/peg_shard/$(3).tcl $(SHARD_SDC)" "" -- \
+  "$(2) $(COMMON_TCL) flow/peg_shard/$(3).tcl $(SHARD_SDC) $(4)" "" -- \
   env LEVEL=peg_shard LEVEL_DIR=$(SHARD) STAGE_INPUT=$(2) STAGE_OUTPUT=$(SHARD)/$(1).odb \
   $(OPENROAD) flow/peg_shard/$(3).tcl
 
@@ -102,7 +102,43 @@ abstract-peg_shard: place-peg_shard
 # Timing repair after the tree, routing and the hand-off views follow it.
 .PHONY: cts-peg_shard
 cts-peg_shard: place-peg_shard
-	@$(call shard_stage,4_1_cts,$(SHARD)/3_3_placed.odb,cts)
+	@$(call shard_stage,4_1_cts,$(SHARD)/3_3_placed.odb,cts,flow/common/clock_tree.tcl flow/common/clock_latency.tcl)
+
+# Repair at both corners, global and detailed routing
+SHARD_ROUTE_TCL := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/hold_margin.tcl
+.PHONY: route-peg_shard
+route-peg_shard: cts-peg_shard
+	@$(call shard_stage,4_2_repair,$(SHARD)/4_1_cts.odb,repair,$(SHARD_ROUTE_TCL))
+	@$(call shard_stage,5_1_grt,$(SHARD)/4_2_repair.odb,global_route,$(SHARD_ROUTE_TCL))
+	@$(call shard_stage,5_2_route,$(SHARD)/5_1_grt.odb,detail_route,$(SHARD_ROUTE_TCL))
+
+# Final database, DEF and netlist, and the GDS streamed by the stock flow's KLayout step with
+# the kit's cell layouts. The kit's SRAM has no layout, so its cell stays empty.
+.PHONY: final-peg_shard
+final-peg_shard: route-peg_shard
+	@$(call shard_stage,6_final,$(SHARD)/5_2_route.odb,final,$(SHARD_ROUTE_TCL))
+	@$(STAGE) $(SHARD) 6_gds $(SHARD)/6_final.gds "$(SHARD)/6_final.odb $(SHARD)/6_final.def" "" -- \
+	  $(MAKE) --no-print-directory do-gds-peg_shard
+
+# Hand-off views of the routed shard, one corner per session. They replace the placed
+# abstract's LEF and slow model, under the same names, for the top.
+shard_view = $(STAGE) $(SHARD) views_$(1) $(SHARD)/peg_shard_$(1).lib \
+  "$(SHARD)/6_final.odb flow/common/platform.tcl flow/peg_shard/views.tcl constraints/peg_shard_func.sdc" "" -- \
+  env LEVEL=peg_shard LEVEL_DIR=$(SHARD) STAGE_INPUT=$(SHARD)/6_final.odb VIEW_CORNER=$(1) \
+  $(OPENROAD) flow/peg_shard/views.tcl
+
+.PHONY: views-peg_shard
+views-peg_shard: final-peg_shard
+	@$(call shard_view,slow)
+	@$(call shard_view,fast)
+	@$(call shard_view,typ)
+
+.PHONY: do-gds-peg_shard
+do-gds-peg_shard:
+	mkdir -p $(SHARD_ORFS_RESULTS)
+	cp $(SHARD)/6_final.def $(SHARD_ORFS_RESULTS)/6_final.def
+	$(SHARD_ORFS) do-gds
+	cp $(SHARD_ORFS_RESULTS)/6_final.gds $(SHARD)/6_final.gds
 
 # checks on a placed database, by default the detailed placement
 PLACED ?= $(SHARD)/3_3_placed.odb
@@ -188,6 +224,8 @@ ifneq ($(wildcard mk/damodar_peg.mk),)
 include mk/damodar_peg.mk
 LEVELS += damodar_peg
 endif
+include mk/checks.mk
+include mk/targets.mk
 
 .PHONY: synth floorplan place
 synth: $(addprefix synth-,$(LEVELS))

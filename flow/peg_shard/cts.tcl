@@ -1,66 +1,88 @@
-# Clock tree and the shard's measured clock latency
+# Clock tree of the shard, balanced by structure, and its measured latency
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
+source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
 
 # The clock routes on M5 and M6, whose resistance is far below the platform's clock estimate.
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
-# SRAM clock pins leave the tree builder's view and join the register tree afterwards. Left to
-# it, they get a macro tree of their own that clocks them well ahead of the flops.
+# sinks on the port's net
+set clock_net [$block findNet core_clk]
+set gates {}
+set free {}
 set srams {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend srams $inst
-  $pin disconnect
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    lappend gates $inst
+  } elseif {[$master isBlock]} {
+    lappend srams $iterm
+  } else {
+    lappend free $iterm
+  }
+}
+puts "cts: [llength $gates] clock gates, [llength $free] free registers, [llength $srams] SRAM clock pins"
+
+# Below each clock gate: leaves of at most 28 registers and pads of up to eight leaves. A gate
+# with several pads drives them through a buffer beside it, and hangs on the root instead of a
+# branch, so that its path keeps the same five cells.
+set from_root {}
+set level3 {}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  set pads [tree_below $sinks 28 8 ctsg]
+  if {[llength $pads] > 1} {
+    set driver [tree_buffer BUFx16f_ASAP7_75t_L $pads ctsg_driver]
+    tree_connect_input $driver $gated
+    tree_move $gate [list $driver]
+    lappend from_root $gate
+  } else {
+    tree_connect_input [lindex $pads 0] $gated
+    tree_move $gate $pads
+    lappend level3 $gate
+  }
 }
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+# Free registers get the same depth: a buffer stands in for the clock gate of each group of up
+# to 112 of them.
+foreach group [tree_groups $free 112] {
+  set pads [tree_below $group 28 8 ctsf]
+  lappend level3 [tree_buffer BUFx4_ASAP7_75t_L $pads ctsf_gate]
+}
 
-# Each SRAM clock pin takes the nearest leaf net of the ungated tree, whose buffers lead back
-# to the clock port without passing a clock gate.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
+# SRAM clock pins: a leaf beside each pin, so that the macro's large clock input sees a short
+# wire, and pads of up to four leaves along the macro row.
+set sram_leaves {}
+foreach pin $srams {
+  lappend sram_leaves [tree_buffer BUFx8_ASAP7_75t_L [list $pin] ctsm_leaf]
 }
-proc ungated {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
+set sram_pads {}
+foreach group [tree_groups $sram_leaves 4] {
+  lappend sram_pads [tree_buffer BUFx12f_ASAP7_75t_L $group ctsm_pad]
 }
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [driver_of $net]
-  set drives_flops 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { set drives_flops 1 }
-  }
-  if {$driver ne "" && $drives_flops && [string match BUF* [[$driver getMaster] getName]] && [ungated $net]} {
-    lappend leaves $net [$driver getLocation]
-  }
+lappend level3 [tree_buffer BUFx12f_ASAP7_75t_L $sram_pads ctsm_gate]
+
+# Branches of up to six gates within 70 um, and the root at their centroid, so that no
+# branch wire is much longer than the others.
+set branches {}
+foreach group [tree_groups $level3 6 70] {
+  lappend branches [tree_buffer BUFx16f_ASAP7_75t_L $group cts_branch]
 }
-foreach inst $srams {
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  foreach {net location} $leaves {
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-  puts [format "cts: %s clock on %s, %.1f um from its buffer" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+set root [tree_buffer BUFx24_ASAP7_75t_L $branches cts_root]
+foreach gate $from_root {
+  tree_connect_input $gate [[$root findITerm Y] getNet]
 }
+tree_connect_input $root $clock_net
+set left [llength [$clock_net getITerms]]
+if {$left != 1} {
+  puts "cts: error: core_clk still drives [expr {$left - 1}] pins besides the root"
+  exit 1
+}
+puts "cts: [llength $branches] branches, [llength $from_root] gates on the root, $clock_tree_count buffers"
 
 detailed_placement
 check_placement
@@ -71,35 +93,45 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(LEVEL)_func.sdc
 estimate_parasitics -placement
 
-# The published latency is the mean late arrival at the registers and SRAM clock pins at SS.
+source $::env(PROJECT_ROOT)/flow/common/clock_latency.tcl
+
+# Leaves whose registers are clocked early get delay buffers ahead of them, about 20 ps each,
+# so that every leaf's mean lies within 20 ps of the latest leaves.
 sta::worst_slack_cmd max
-set sinks [concat [sta::all_registers -clock_pins] [lmap inst $srams {get_pins [$inst getName]/clk}]]
-set sum 0.0
-set count 0
-set earliest ""
-set latest ""
-foreach pin $sinks {
-  set arrivals [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-  if {![dict size $arrivals]} continue
-  set arrival [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values $arrivals]]]
-  set sum [expr {$sum + $arrival}]
-  incr count
-  if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
-  if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+set leaf_means {}
+foreach inst [$block getInsts] {
+  if {![string match cts?_leaf_* [$inst getName]]} continue
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set arrival [clock_sink_arrival $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count} { lappend leaf_means [list $inst [expr {$sum / $count}]] }
 }
-set reports $::env(LEVEL_DIR)/reports
-file mkdir $reports
-set summary [open $reports/4_cts_latency.txt w]
-puts $summary [format "late clock arrival at %d sinks: mean %.1f ps, earliest %.1f ps, latest %.1f ps" \
-  $count [expr {$sum / $count}] $earliest $latest]
-foreach inst $srams {
-  set arrivals [::clock_arrival::edges [lindex [[get_pins [$inst getName]/clk] vertices] 0] rise max]
-  puts $summary [format "%s clk %.1f ps" [$inst getName] [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values $arrivals]]]]
+set means [lsort -real [lmap entry $leaf_means {lindex $entry 1}]]
+set target [expr {[lindex $means [expr {int(0.95 * [llength $means])}]] - 15.0}]
+set added 0
+foreach entry $leaf_means {
+  lassign $entry leaf mean
+  set steps [expr {int(($target - $mean) / 20.0 + 0.5)}]
+  for {set step 0} {$step < $steps} {incr step} {
+    set input [[$leaf findITerm A] getNet]
+    set delay [tree_buffer BUFx4_ASAP7_75t_L [list $leaf] ctsd_delay [tree_location $leaf]]
+    tree_connect_input $delay $input
+    incr added
+  }
 }
-puts $summary "mean arrival by the budgets' measure: [mean_clock_arrival core_clk] ps"
-close $summary
-puts [exec cat $reports/4_cts_latency.txt]
-report_clock_skew
+puts [format "cts: %d delay buffers ahead of early leaves, target leaf mean %.1f ps" $added $target]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_latency_summary core_clk $::env(LEVEL_DIR)/reports/4_1_cts_latency.txt
 report_worst_slack -max
 report_worst_slack -min
 report_tns

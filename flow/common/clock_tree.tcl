@@ -1,0 +1,111 @@
+# Clock tree builder by recursive bisection
+#
+# We build the tree ourselves rather than with clock_tree_synthesis, because the tree builder
+# balances the 62 gated branches against the free registers with chains of delay buffers and
+# gives every gated net an H-tree of its own, which took the shard to 400 ps. Here every sink
+# sees the same five cells after the clock port: root, branch, gate (a clock gate or a buffer
+# that stands in for one), pad and leaf.
+
+set clock_tree_count 0
+
+proc tree_location {item} {
+  if {[string match *dbITerm* $item]} {
+    lassign [$item getAvgXY] found x y
+    return [list $x $y]
+  }
+  set box [$item getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split items into groups of at most size items and at most span um across (width plus
+# height), cutting the wider side each time so that groups stay compact and even.
+proc tree_groups {items size {span 0}} {
+  global dbu
+  set count [llength $items]
+  if {$count <= 1} { return [list $items] }
+  set located {}
+  foreach item $items {
+    lappend located [concat [list $item] [tree_location $item]]
+  }
+  set xs [lmap entry $located {lindex $entry 1}]
+  set ys [lmap entry $located {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $size && ($span == 0 || $width + $height <= $span * $dbu)} { return [list $items] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap entry [lsort -integer -index $axis $located] {lindex $entry 0}]
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
+  set left [expr {(($groups + 1) / 2) * $count / $groups}]
+  return [concat [tree_groups [lrange $sorted 0 [expr {$left - 1}]] $size $span] \
+                 [tree_groups [lrange $sorted $left end] $size $span]]
+}
+
+proc tree_centroid {items} {
+  set sx 0
+  set sy 0
+  foreach item $items {
+    lassign [tree_location $item] x y
+    incr sx $x
+    incr sy $y
+  }
+  set count [llength $items]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# A buffer at the centroid of its loads, which move from their net to the buffer's output.
+# Loads are input ITerms, or instances whose clock input is given by input_pin.
+proc tree_buffer {master_name loads prefix {at ""}} {
+  global block clock_tree_count
+  set master [[ord::get_db] findMaster $master_name]
+  incr clock_tree_count
+  set name ${prefix}_$clock_tree_count
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach load $loads {
+    set iterm [tree_input $load]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm Y] connect $net
+  if {$at eq ""} { set at [tree_centroid $loads] }
+  lassign $at x y
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $width / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The clock input of a load: the ITerm itself, or A of a buffer, or CLK of a clock gate.
+proc tree_input {load} {
+  if {[string match *dbITerm* $load]} { return $load }
+  set master [[$load getMaster] getName]
+  if {[string match ICG* $master]} { return [$load findITerm CLK] }
+  return [$load findITerm A]
+}
+
+proc tree_connect_input {inst net} {
+  [tree_input $inst] connect $net
+}
+
+# Moves a placed cell, such as a clock gate, to the centroid of the given loads.
+proc tree_move {inst loads} {
+  lassign [tree_centroid $loads] x y
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $width / 2}] $y
+  $inst setPlacementStatus PLACED
+}
+
+# Leaves of at most leaf_size register clock pins under each pad. Every pad drives at most
+# pad_size leaves, so a large gated net gets several pads.
+proc tree_below {sinks leaf_size pad_size prefix} {
+  set pads {}
+  set leaves {}
+  foreach group [tree_groups $sinks $leaf_size 40] {
+    lappend leaves [tree_buffer BUFx8_ASAP7_75t_L $group ${prefix}_leaf]
+  }
+  foreach group [tree_groups $leaves $pad_size] {
+    lappend pads [tree_buffer BUFx12f_ASAP7_75t_L $group ${prefix}_pad]
+  }
+  return $pads
+}

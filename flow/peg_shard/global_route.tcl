@@ -1,0 +1,31 @@
+# Global route on M2 to M6, antenna repair and timing repair with routed parasitics
+source $::env(PROJECT_ROOT)/flow/common/open_corners.tcl
+source $::env(PROJECT_ROOT)/flow/common/hold_margin.tcl
+
+# The shard keeps M7 and above for the top. Clocks stay on M4 and up.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+pin_access
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_pin_swap -max_passes 30
+repair_hold core_clk 10
+
+# Repair moved and added cells: legalize them and route their nets again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
+
+repair_antennas -ratio_margin 30
+check_placement
+estimate_parasitics -global_routing
+
+source $::env(PROJECT_ROOT)/flow/common/stage_report.tcl
+stage_report 5_1_grt
+
+global_connect
+write_db $::env(STAGE_OUTPUT)

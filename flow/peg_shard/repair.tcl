@@ -1,0 +1,19 @@
+# Timing repair on the built tree: setup at SS, hold at FF
+source $::env(PROJECT_ROOT)/flow/common/open_corners.tcl
+source $::env(PROJECT_ROOT)/flow/common/hold_margin.tcl
+estimate_parasitics -placement
+
+repair_design
+
+repair_timing -setup -skip_pin_swap -max_passes 50
+repair_hold core_clk 30
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+source $::env(PROJECT_ROOT)/flow/common/stage_report.tcl
+stage_report 4_2_repair
+
+global_connect
+write_db $::env(STAGE_OUTPUT)
