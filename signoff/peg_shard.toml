@@ -52,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop, stitches the chains by location and ties the clock gates' test enables to scan_en after synthesis"
+
+# The shard routes on M2 to M6, and its supply pins are M6 straps. M7 and above belong to the top.
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
