@@ -33,9 +33,9 @@ step() {
   echo "ci: $key finished: $status in $((SECONDS - start)) s"
 }
 
-# function at both levels, mutants included, beside the flow
-step top_function signoff run signoff/damodar_peg.toml --only lock,design,bench,mutants -j 5 --out "$out/top_function" &
-step shard_function signoff run signoff/peg_shard.toml --only lock,design,bench,mutants -j 4 --out "$out/shard_function" &
+# function at both levels, with mutants and coverage, beside the flow
+step top_function signoff run signoff/damodar_peg.toml --only lock,design,bench,mutants,coverage -j 5 --out "$out/top_function" &
+step shard_function signoff run signoff/peg_shard.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/shard_function" &
 
 # shard through global placement and chain stitching, with its design and floorplan checks
 step shard_flow make --no-print-directory ci-flow
