@@ -1,4 +1,5 @@
-# Top level damodar_peg: synthesis with the shard as a black box, floorplan, power grid and placement.
+# Top level damodar_peg: synthesis with the shard as a black box, floorplan, scan, placement, clock
+# tree, routing and the final layout.
 # Included by the Makefile, which gives STAGE, NUM_CORES, PLATFORM_DIR and SHARD_DONT_USE.
 
 TOP := build/damodar_peg
@@ -17,9 +18,13 @@ TOP_OPENROAD := $(TOP_PINNED) openroad -exit -no_init -threads $(NUM_CORES)
 SHARD_LEF ?= $(SHARD)/peg_shard.lef
 SHARD_LIB_SLOW ?= $(SHARD)/peg_shard_slow.lib
 export SHARD_LIB_SLOW := $(abspath $(SHARD_LIB_SLOW))
+SHARD_LIB_FAST ?= $(SHARD)/peg_shard_fast.lib
+SHARD_GDS ?= $(SHARD)/6_final.gds
 TOP_NETLIST ?= $(TOP)/1_synth.v
 TOP_PLACE_DENSITY ?= 0.55
-SHARD_LATENCY ?= 220
+# The shard's published latency: the mean late arrival at its registers and SRAM clock pins from
+# its core_clk pin at SS, extracted, without a driving cell (run shard-04).
+SHARD_LATENCY ?= 290
 
 TOP_ORFS := $(TOP_PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP)/orfs \
@@ -34,6 +39,7 @@ top_stage = $(STAGE) $(TOP) $(1) $(TOP)/$(1).odb \
   "$(2) $(TOP_COMMON_TCL) $(TOP_FLOW)/$(3).tcl $(SHARD_LEF) $(SHARD_LIB_SLOW)" "$(4)" -- \
   env LEVEL=damodar_peg LEVEL_DIR=$(TOP) STAGE_INPUT=$(firstword $(2)) STAGE_OUTPUT=$(TOP)/$(1).odb \
   TOP_FLOW=$(TOP_FLOW) SHARD_LEF=$(SHARD_LEF) SHARD_LIB_SLOW=$(SHARD_LIB_SLOW) \
+  SHARD_LIB_FAST=$(abspath $(SHARD_LIB_FAST)) SHARD_GDS=$(abspath $(SHARD_GDS)) \
   TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) SHARD_LATENCY=$(SHARD_LATENCY) $(TOP_OPENROAD) $(TOP_FLOW)/$(3).tcl
 
 .PHONY: synth-damodar_peg
@@ -56,34 +62,68 @@ floorplan-damodar_peg: $(if $(filter $(TOP)/1_synth.v,$(TOP_NETLIST)),synth-damo
 	@$(call top_stage,2_3_keepout,$(TOP)/2_2_shards.odb,keepout)
 	@$(call top_stage,2_4_pins,$(TOP)/2_3_keepout.odb,pins)
 	@$(call top_stage,2_5_pdn,$(TOP)/2_4_pins.odb,pdn)
+	@$(call top_stage,2_6_scan,$(TOP)/2_5_pdn.odb,scan_swap)
 
 .PHONY: place-damodar_peg
 place-damodar_peg: floorplan-damodar_peg
-	@$(call top_stage,3_place,$(TOP)/2_5_pdn.odb $(TOP_SDC),place,density=$(TOP_PLACE_DENSITY) latency=$(SHARD_LATENCY))
+	@$(call top_stage,3_1_place,$(TOP)/2_6_scan.odb $(TOP_SDC),place,density=$(TOP_PLACE_DENSITY) latency=$(SHARD_LATENCY))
+	@$(call top_stage,3_2_stitch,$(TOP)/3_1_place.odb $(TOP_SDC),scan_stitch)
 
-# Clock tree, routing and the hand-off views of the top follow the placed database.
+# Clock tree and its balance to the shard's published latency, then repair at both corners. The
+# fast shard view is optional until the shard writes one; the stage says which view it used.
+TOP_FAST_VIEW := $(wildcard $(SHARD_LIB_FAST))
+top_corner_stage = $(call top_stage,$(1),$(2) $(TOP_SDC) $(TOP_FLOW)/corners.tcl $(TOP_FAST_VIEW),$(3),$(4))
+
+.PHONY: cts-damodar_peg
+cts-damodar_peg: place-damodar_peg
+	@$(call top_stage,4_1_cts,$(TOP)/3_2_stitch.odb $(TOP_SDC) $(TOP_FLOW)/clock_report.tcl,cts,latency=$(SHARD_LATENCY))
+	@$(call top_corner_stage,4_2_repair,$(TOP)/4_1_cts.odb,repair,latency=$(SHARD_LATENCY))
+
+# Global routing is where congestion and timing are judged; detailed routing follows.
+.PHONY: global-route-damodar_peg
+global-route-damodar_peg: cts-damodar_peg
+	@$(call top_corner_stage,5_1_global_route,$(TOP)/4_2_repair.odb,global_route,)
+
+.PHONY: route-damodar_peg
+route-damodar_peg: global-route-damodar_peg
+	@$(call top_stage,5_2_route,$(TOP)/5_1_global_route.odb,route,)
+
+# Fill, the final database, its GDS merged with the shard's, the picture and the stage report
+.PHONY: final-damodar_peg
+final-damodar_peg: route-damodar_peg
+	@$(call top_corner_stage,6_final,$(TOP)/5_2_route.odb $(TOP_FLOW)/clock_report.tcl $(wildcard $(SHARD_GDS)),final,)
+	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(TOP)/6_final.odb PICTURE_FILE=$(TOP)/6_final.png \
+	  $(TOP_OPENROAD) flow/common/picture.tcl > $(TOP)/logs/6_final_picture.log 2>&1
+
+# checks on the stitched placement, or another database given as TOP_PLACED
+TOP_PLACED ?= $(TOP)/3_2_stitch.odb
 
 .PHONY: check-damodar_peg
 check-damodar_peg:
-	CHECK_DATABASE=$(TOP)/3_place.odb $(TOP_OPENROAD) scripts/check_floorplan_top.tcl
+	CHECK_DATABASE=$(TOP_PLACED) $(TOP_OPENROAD) scripts/check_floorplan_top.tcl
 
 # The check must fail on a floorplan broken on purpose.
 .PHONY: check-damodar_peg-bad
 check-damodar_peg-bad:
 	@mkdir -p build/top_flow
-	CASE_INPUT=$(TOP)/3_place.odb CASE_OUTPUT=build/top_flow/floorplan_bad.odb \
+	CASE_INPUT=$(TOP_PLACED) CASE_OUTPUT=build/top_flow/floorplan_bad.odb \
 	  $(TOP_OPENROAD) tests/cases/floorplan_top_bad.tcl
-	! CHECK_DATABASE=build/top_flow/floorplan_bad.odb $(TOP_OPENROAD) scripts/check_floorplan_top.tcl
+	! CHECK_DATABASE=build/top_flow/floorplan_bad.odb $(TOP_OPENROAD) scripts/check_floorplan_top.tcl \
+	  > build/top_flow/floorplan_bad.log 2>&1
+	grep FAIL build/top_flow/floorplan_bad.log
+	grep -q "u_shard_3 is R0, expected MY" build/top_flow/floorplan_bad.log
+	grep -q "chain 0 forks or stops after 4 flops" build/top_flow/floorplan_bad.log
+	grep -q "chain 1 forks or stops" build/top_flow/floorplan_bad.log
 
 # SHARD_VIEWS names another folder of shard views (LEF and Liberty at each corner).
 .PHONY: early-damodar_peg
 early-damodar_peg:
-	$(TOP_PINNED) signoff run signoff/damodar_peg.toml --early $(TOP)/3_place.odb --out build/top_flow/early \
+	$(TOP_PINNED) signoff run signoff/damodar_peg.toml --early $(TOP_PLACED) --out build/top_flow/early \
 	  $(if $(SHARD_VIEWS),-D shard_views=$(SHARD_VIEWS))
 
 .PHONY: picture-damodar_peg
 picture-damodar_peg:
-	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(TOP)/3_place.odb PICTURE_FILE=runs/damodar_peg_placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(TOP_PLACED) PICTURE_FILE=runs/damodar_peg_placed.png \
 	  $(TOP_OPENROAD) flow/common/picture.tcl
 
 # The feed points under the bumps, for the [power] table of signoff/damodar_peg.toml

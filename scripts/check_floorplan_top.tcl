@@ -1,4 +1,4 @@
-# Floorplan rules of the top, checked on a built database (CHECK_DATABASE)
+# Floorplan and scan rules of the top, checked on a built database (CHECK_DATABASE)
 
 set failures 0
 proc fail {message} {
@@ -263,6 +263,106 @@ foreach term [$block getBTerms] {
     fail "core_clk is not at the keep-out's west side ([format %.3f $x] um)"
   }
 }
+
+# Top scan chains: each scan_in[i] of the top's own chains runs through buffers and scan flops to
+# scan_out[i], with at most 280 flops, and every top scan flop is on one chain. The two
+# synchronizer stages stay plain flops. The shards' chains pass the top as wires to their pins.
+set max_chain 280
+proc next_stops {net} {
+  set stops {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend stops [list port [$bterm getName]] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend stops [list flop $inst]
+      } elseif {[string match BUF* $master] || [string match HB* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend stops [list block "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $stops
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  set name [$inst getName]
+  set synchronizer [string match {u_reset_sync.meta*} $name]
+  if {[string match {u_reset_sync.synced*} $name]} { set synchronizer 1 }
+  if {[string match SDF* [$master getName]]} {
+    if {$synchronizer} { fail "synchronizer stage $name is a scan flop" }
+    dict set scan_flops $name 0
+  } elseif {!$synchronizer && ![string match ICG* [$master getName]]} {
+    fail "flop $name ([$master getName]) is not a scan flop"
+  }
+}
+set shard_master [[ord::get_db] findMaster peg_shard]
+set shard_chains 0
+foreach term [$shard_master getMTerms] {
+  if {[string match {scan_in\[*} [$term getName]]} { incr shard_chains }
+}
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*} [$bterm getName]]} { incr scan_ports }
+}
+set top_chains [expr {$scan_ports - 8 * $shard_chains}]
+set longest 0
+for {set chain 0} {$chain < $scan_ports} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] is missing or open"
+    continue
+  }
+  set net [$bterm getNet]
+  if {$chain >= $top_chains} {
+    set shard [expr {($chain - $top_chains) / $shard_chains}]
+    set bit [expr {($chain - $top_chains) % $shard_chains}]
+    set stops [next_stops $net]
+    if {$stops ne [list [list block "u_shard_$shard/scan_in\[$bit\]"]]} {
+      fail "scan_in\[$chain\] does not reach u_shard_$shard/scan_in\[$bit\] alone"
+    }
+    continue
+  }
+  set length 0
+  set end ""
+  while {$net ne "NULL"} {
+    set stops [next_stops $net]
+    if {[llength $stops] != 1} {
+      fail "chain $chain forks or stops after $length flops ([llength $stops] scan loads)"
+      break
+    }
+    lassign [lindex $stops 0] kind object
+    if {$kind ne "flop"} {
+      set end $object
+      break
+    }
+    set name [$object getName]
+    if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+      fail "chain $chain reaches $name twice or off the scan flops"
+      break
+    }
+    dict set scan_flops $name 1
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  if {$end ne "scan_out\[$chain\]"} { fail "chain $chain ends at '$end', not scan_out\[$chain\]" }
+  if {$length > $max_chain} { fail "chain $chain holds $length flops, over $max_chain" }
+  set longest [expr {max($longest, $length)}]
+}
+set off_chain [llength [lmap {name on} $scan_flops {if {$on} continue; set name}]]
+if {$off_chain} { fail "$off_chain top scan flops are on no chain" }
+puts "scan: $top_chains top chains hold [dict size $scan_flops] scan flops, the longest $longest"
 
 if {$failures} {
   puts "floorplan_top: FAIL ($failures)"

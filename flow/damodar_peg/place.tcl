@@ -18,6 +18,43 @@ repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 # Synthesis buffers go, so that placement and repair choose their own.
 remove_buffers
 
+# scan_en reaches every scan flop, over 10,000 pins, and repair inside timing-driven placement
+# estimates that wire again after every change to one of its flops, which does not finish. The
+# net is split before placement into one buffer for each 200 loads of one unit, in name order,
+# so that each buffer's loads sit together.
+set block [ord::get_db_block]
+set enable_net [[$block findBTerm scan_en] getNet]
+set loads {}
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+    lappend loads [list [[$iterm getInst] getName] $iterm]
+  }
+}
+set group_size 200
+set index 0
+set count 0
+set unit ""
+foreach load [lsort -dictionary -index 0 $loads] {
+  lassign $load name iterm
+  set load_unit [lindex [split $name .] 0]
+  if {$count == $group_size || $load_unit ne $unit} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] scan_enable_buffer_$index]
+    set local [odb::dbNet_create $block scan_enable_$index]
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $local
+    set unit $load_unit
+    set count 0
+    incr index
+  }
+  $iterm disconnect
+  $iterm connect $local
+  incr count
+}
+puts "place: scan_en split over $index buffers"
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 

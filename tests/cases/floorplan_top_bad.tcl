@@ -1,6 +1,6 @@
 # Faults on a placed top for the floorplan check to catch: a shard moved off its column, one not
 # mirrored, a cell in the keep-out, core_clk and a quote pin on wrong edges, signal wires on M8
-# and through the keep-out
+# and through the keep-out, and a scan flop taken from chain 0 onto chain 1's input
 
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
@@ -41,5 +41,29 @@ $encoder newPath [[ord::get_db_tech] findLayer M5] ROUTED
 $encoder addPoint [ord::microns_to_dbu 280.032] [ord::microns_to_dbu 2.0]
 $encoder addPoint [ord::microns_to_dbu 280.032] [ord::microns_to_dbu 20.0]
 $encoder end
+
+# the fifth flop of chain 0 also hangs on chain 1's input
+set net [[$block findBTerm {scan_in[1]}] getNet]
+set flop ""
+set hops 0
+set current [[$block findBTerm {scan_in[0]}] getNet]
+while {$hops < 5 && $current ne "NULL"} {
+  set next "NULL"
+  foreach iterm [$current getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set flop $inst
+      set next [[$inst findITerm QN] getNet]
+      incr hops
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+    }
+  }
+  set current $next
+}
+set input [$flop findITerm SI]
+$input disconnect
+$input connect $net
 
 write_db $::env(CASE_OUTPUT)

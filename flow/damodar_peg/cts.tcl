@@ -1,0 +1,273 @@
+# Clock tree of the top: trunk up the spine, an H to four row taps, the shards on equal wires from
+# each tap, and the top's leaf trees balanced to the shard's published latency
+
+read_db $::env(STAGE_INPUT)
+source $::env(TOP_FLOW)/views.tcl
+read_sdc $::env(PROJECT_ROOT)/constraints/damodar_peg_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+source $::env(TOP_FLOW)/geometry.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set latency $::env(SHARD_LATENCY)
+
+# The clock routes on M5 and up, far below the platform's clock wire estimate.
+set_wire_rc -clock -layer M5
+
+proc um {value} { ord::dbu_to_microns $value }
+proc dbu {value} { ord::microns_to_dbu $value }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# A clock buffer placed at x y (um) on the input net; returns its output net.
+proc clock_buffer {name master x y input} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# clock mux and its sinks
+set clock_net [[[$block findInst u_shard_0] findITerm core_clk] getNet]
+set mux [[driver_of $clock_net] getInst]
+set shard_pins {}
+set gate_pins {}
+set flop_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend shard_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend flop_pins $iterm
+  }
+}
+puts [format "clock: %s (%s) drives %d shard pins, %d clock gates, %d flops" [$mux getName] \
+  [[$mux getMaster] getName] [llength $shard_pins] [llength $gate_pins] [llength $flop_pins]]
+foreach iterm [concat $shard_pins $gate_pins $flop_pins] {
+  $iterm disconnect
+}
+
+# The mux sits beside the core_clk pin, against the keep-out's west side. Synthesis gave it the
+# smallest drive, which alone cost 100 ps into the first trunk wire.
+set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set pin_x [um [[$clock_pin getBBox] xMin]]
+set mux_x [expr {$pin_x - 3.0}]
+$mux swapMaster [$db findMaster AO21x2_ASAP7_75t_SL]
+$mux setLocation [dbu $mux_x] [dbu 1.08]
+$mux setPlacementStatus PLACED
+
+# Row taps sit in the middle of the spine, level with the shards' clock pins.
+set spine_x [expr {($spine_west + $spine_east) / 2}]
+for {set row 0} {$row < 4} {incr row} {
+  set sum 0.0
+  foreach shard [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+    lassign [[[$block findInst u_shard_$shard] findITerm core_clk] getAvgXY] found x y
+    set sum [expr {$sum + [um $y]}]
+  }
+  set tap_y($row) [expr {$sum / 2}]
+}
+set centre_y [expr {($tap_y(1) + $tap_y(2)) / 2}]
+set south_y [expr {($tap_y(0) + $tap_y(1)) / 2}]
+set north_y [expr {($tap_y(2) + $tap_y(3)) / 2}]
+
+# Trunk from the mux to the centre: a buffer beside the mux, then one every 80 um at most. Every
+# trunk buffer is SLVT, since at SS each LVT stage took 45 ps and the pins' budget is 320 ps.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_start 2.0
+set steps [expr {int(ceil(($centre_y - $trunk_start + abs($mux_x - $spine_x)) / 80.0))}]
+set step [expr {($centre_y - $trunk_start) / $steps}]
+set net [clock_buffer clock_trunk_0 $trunk_buffer $mux_x $trunk_start $clock_net]
+for {set index 1} {$index <= $steps} {incr index} {
+  set net [clock_buffer clock_trunk_$index $trunk_buffer $spine_x [expr {$trunk_start + $index * $step}] $net]
+}
+set centre $net
+
+# The H: from the centre to the midpoints between row pairs, then to the four taps. Both arms have
+# the same buffers on the same lengths.
+set arm_south [clock_buffer clock_arm_south $trunk_buffer $spine_x [expr {($centre_y + $south_y) / 2}] $centre]
+set arm_north [clock_buffer clock_arm_north $trunk_buffer $spine_x [expr {($centre_y + $north_y) / 2}] $centre]
+set split_south [clock_buffer clock_split_south $trunk_buffer $spine_x $south_y $arm_south]
+set split_north [clock_buffer clock_split_north $trunk_buffer $spine_x $north_y $arm_north]
+set tap_buffer BUFx12f_ASAP7_75t_SL
+for {set row 0} {$row < 4} {incr row} {
+  set split [expr {$row < 2 ? $split_south : $split_north}]
+  set tap($row) [clock_buffer clock_tap_$row $tap_buffer $spine_x $tap_y($row) $split]
+}
+
+# Each top sink goes to the nearest row, on one of two roots at its tap: one for the clock gates
+# and one for the ungated flops. Every tap then carries the same load, and each root gets its own
+# delay later.
+proc nearest_row {iterm} {
+  global tap_y
+  lassign [$iterm getAvgXY] found x y
+  set best 0
+  for {set row 1} {$row < 4} {incr row} {
+    if {abs([um $y] - $tap_y($row)) < abs([um $y] - $tap_y($best))} { set best $row }
+  }
+  return $best
+}
+set root_buffer BUFx4f_ASAP7_75t_SL
+set roots {}
+set leaf_nets {}
+foreach {kind pins} [list gates $gate_pins flops $flop_pins] {
+  for {set row 0} {$row < 4} {incr row} {
+    set members($kind,$row) {}
+  }
+  foreach iterm $pins {
+    lappend members($kind,[nearest_row $iterm]) $iterm
+  }
+  for {set row 0} {$row < 4} {incr row} {
+    if {![llength $members($kind,$row)]} continue
+    set root [clock_buffer clock_row_${row}_$kind $root_buffer $spine_x $tap_y($row) $tap($row)]
+    dict set roots $kind,$row $root
+    foreach iterm $members($kind,$row) {
+      $iterm connect $root
+    }
+    lappend leaf_nets $root
+    puts [format "clock: row %d %s: %d sinks" $row $kind [llength $members($kind,$row)]]
+  }
+}
+
+# Synthesis gave every clock gate the smallest drive, which made the gated branches the latest.
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx1_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_$vt]
+  }
+}
+
+# Leaf trees under the roots and under every clock gate; the trunk and the H stay as built.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
+  -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -repair_clock_nets
+
+# The shards join their row tap after the tree builder, which would otherwise give them a macro
+# tree of their own.
+foreach iterm $shard_pins {
+  $iterm connect $tap([nearest_row $iterm])
+}
+detailed_placement
+
+# Budgets now count from the built tree, so the constraints are read again.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/damodar_peg_func.sdc
+estimate_parasitics -placement
+
+source $::env(TOP_FLOW)/clock_report.tcl
+
+# Delay chains: the root of each row's ungated flops, and each clock gate's clock input, get a
+# chain of buffers so that the mean arrival of the flops below meets the row's shard pins plus the
+# published latency. Gated branches that come late already keep no chain. Each chain's buffer
+# delay is learned from its first version and the chains are redone twice.
+set delay_buffer BUFx2_ASAP7_75t_L
+set chains {}
+dict for {key root} $roots {
+  if {![string match flops,* $key]} continue
+  lassign [split $key ,] kind row
+  set input [[[driver_of $root] getInst] findITerm A]
+  dict set chains $key [list $input $row $spine_x $tap_y($row)]
+  set sinks($key) [lmap sink [sinks_below $root] {lindex $sink 0}]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set input [$inst findITerm CLK]
+  lassign [$input getAvgXY] found x y
+  set key gate,[$inst getName]
+  dict set chains $key [list $input [nearest_row $input] [um $x] [um $y]]
+  set sinks($key) [lmap sink [sinks_below [[$inst findITerm GCLK] getNet]] {lindex $sink 0}]
+}
+dict for {key chain_data} $chains {
+  set chain($key) {}
+  set delay_step($key) 15.0
+  set source($key) [[lindex $chain_data 0] getNet]
+}
+
+proc set_chain {key length} {
+  global chains chain source delay_buffer block
+  lassign [dict get $chains $key] input row x y
+  foreach inst $chain($key) {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set chain($key) {}
+  $input disconnect
+  set net $source($key)
+  if {[string match flops,* $key]} {
+    set name clock_row_${row}_flops
+  } else {
+    set name [string map {gate, clock_gate_ . _ \\ _ [ _ ] _ $ _} $key]
+  }
+  for {set index 0} {$index < $length} {incr index} {
+    set net [clock_buffer ${name}_delay_$index $delay_buffer $x $y $net]
+    lappend chain($key) [$block findInst ${name}_delay_${index}_buffer]
+  }
+  $input connect $net
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  for {set row 0} {$row < 4} {incr row} {
+    set target($row) [expr {([shard_arrival [expr {2 * $row}]] + [shard_arrival [expr {2 * $row + 1}]]) / 2 + $latency}]
+  }
+  set moved 0
+  set padded 0
+  dict for {key chain_data} $chains {
+    set row [lindex $chain_data 1]
+    set mean [mean [arrivals $sinks($key)]]
+    set length [llength $chain($key)]
+    if {$round == 1 && $length} {
+      set delay_step($key) [expr {max(5.0, ($mean - $first_mean($key)) / $length)}]
+    }
+    if {$round == 0} { set first_mean($key) $mean }
+    set wanted [expr {max(0, $length + int(round(($target($row) - $mean) / $delay_step($key))))}]
+    if {[string match flops,* $key]} {
+      puts [format "clock: round %d row %d flops: mean %.1f ps, target %.1f ps, %d delay buffers of %.1f ps, now %d" \
+        $round $row $mean $target($row) $length $delay_step($key) $wanted]
+    }
+    if {$wanted != $length} {
+      set_chain $key $wanted
+      set moved 1
+    }
+    incr padded $wanted
+  }
+  puts "clock: round $round, $padded delay buffers in all"
+  if {!$moved} break
+}
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# reports
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+write_clock_report $reports/4_1_cts_clock.txt \
+  "Late arrivals at SS from the core_clk pin, placement wires with the clock on M5" $latency
+report_checks -path_delay max -through [get_pins u_shard_0/core_clk] -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/4_1_cts_shard_clock_path.txt
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+global_connect
+write_db $::env(STAGE_OUTPUT)

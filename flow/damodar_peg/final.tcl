@@ -1,0 +1,97 @@
+# Fill, extraction, final timing and clock report, and the hand-off files of the top
+
+read_db $::env(STAGE_INPUT)
+source $::env(TOP_FLOW)/corners.tcl
+set block [ord::get_db_block]
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+file mkdir $reports
+
+# fill
+set fillers {}
+foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend fillers ${name}_ASAP7_75t_L
+}
+filler_placement $fillers
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# Extracted once and read back at each corner, since one read serves only one corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/6_final.spef
+}
+
+# timing and clock
+set summary [open $reports/6_final.txt w]
+puts $summary [format "setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, TNS %.1f ps at FF" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+set shard_outputs [get_pins -of_objects [get_cells u_shard_*] -filter "direction == output"]
+set boundary_path [find_timing_paths -path_delay min -corner fast -through $shard_outputs -group_path_count 1]
+puts $summary [format "worst hold slack at FF on paths from the shards: %.1f ps" \
+  [sta::time_sta_ui [[lindex $boundary_path 0] slack]]]
+set cells 0
+set fill 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+    incr fill
+  } else {
+    incr cells
+  }
+}
+puts $summary "cells $cells, with $fill fill, decap and tap cells besides"
+set drc_count 0
+set drc_report $reports/5_2_route_drc.rpt
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set drc_count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts $summary "detailed routing left $drc_count violations"
+close $summary
+puts [exec cat $reports/6_final.txt]
+source $::env(TOP_FLOW)/clock_report.tcl
+write_clock_report $reports/6_final_clock.txt \
+  "Late arrivals at SS from the core_clk pin, extracted wires" $::env(SHARD_LATENCY)
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/6_final_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/6_final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
+report_design_area
+
+# netlist, DEF and database
+write_verilog $level_dir/6_final.v
+write_def $level_dir/6_final.def
+write_db $::env(STAGE_OUTPUT)
+
+# GDS: the DEF streamed with the kit's cells and the shard's GDS. The layer file lists its LEFs
+# relative to the DEF's folder, or the vias are lost with only a warning.
+set flow_home $::env(FLOW_HOME)
+set layer_file $level_dir/6_final.lyt
+exec $::env(PYTHON_EXE) $flow_home/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
+  --output $layer_file --lef-files $tech_lef {*}$cell_lefs [file normalize $::env(SHARD_LEF)] \
+  --reference-dir [file normalize $level_dir]
+set gds_files {}
+foreach vt {L R SL} {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+# The kit's SRAM has no layout, so its cells inside the shard's GDS stay empty.
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+if {[file exists $::env(SHARD_GDS)]} {
+  lappend gds_files $::env(SHARD_GDS)
+} else {
+  # Streamed with an empty shard cell until the shard's GDS exists, and the report says so.
+  puts "gds: no shard GDS at $::env(SHARD_GDS); the shard cells stay empty"
+  set ::env(GDS_ALLOW_EMPTY) {fakeram.*|peg_shard}
+  set handle [open $reports/6_final.txt a]
+  puts $handle "GDS streamed without the shard's GDS, which does not exist yet: the shard cells are empty"
+  close $handle
+}
+exec klayout -zz -rd design_name=damodar_peg -rd in_def=$level_dir/6_final.def -rd in_files=[join $gds_files " "] \
+  -rd seal_file= -rd out_file=$level_dir/6_final.gds -rd tech_file=$layer_file -rd layer_map= \
+  -r $flow_home/util/def2stream.py >@ stdout 2>@ stderr

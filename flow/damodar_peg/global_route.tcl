@@ -1,0 +1,46 @@
+# Global routing of the top, where congestion and timing are judged
+
+read_db $::env(STAGE_INPUT)
+source $::env(TOP_FLOW)/corners.tcl
+set block [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+
+# Signals route on M2 to M7 and leave M1 to the cell pins; M8 and M9 carry only the grid. The
+# clock stays on M4 and up.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# timing on the global routes, then one round of repair on them
+set test_controls [get_ports {test_mode scan_en}]
+estimate_parasitics -global_routing
+set before [format "setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, TNS %.1f ps at FF" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_case_analysis $test_controls
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+set_case_analysis 0 $test_controls
+estimate_parasitics -global_routing
+
+# reports
+set summary [open $reports/5_1_global_route.txt w]
+puts $summary "before repair: $before"
+puts $summary [format "after repair: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, TNS %.1f ps at FF" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+puts $summary "cells [llength [$block getInsts]]"
+close $summary
+puts [exec cat $reports/5_1_global_route.txt]
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/5_1_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/5_1_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_electrical.txt
+
+write_guides $::env(LEVEL_DIR)/5_1_global_route.guide
+write_db $::env(STAGE_OUTPUT)
