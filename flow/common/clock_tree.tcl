@@ -3,8 +3,8 @@
 # We build the tree ourselves rather than with clock_tree_synthesis, because the tree builder
 # balances the 62 gated branches against the free registers with chains of delay buffers and
 # gives every gated net an H-tree of its own, which took the shard to 400 ps. Here every sink
-# sees the same five cells after the clock port: root, branch, gate (a clock gate or a buffer
-# that stands in for one), pad and leaf.
+# sees the same cells after the clock port: root, quadrant, branch, gate (a clock gate or a
+# buffer that stands in for one), pad and leaf.
 
 set clock_tree_count 0
 

@@ -24,8 +24,8 @@ foreach iterm [$clock_net getITerms] {
 puts "cts: [llength $gates] clock gates, [llength $free] free registers, [llength $srams] SRAM clock pins"
 
 # Below each clock gate: leaves of at most 28 registers and pads of up to eight leaves. A gate
-# with several pads drives them through a buffer beside it, and hangs on the root instead of a
-# branch, so that its path keeps the same five cells.
+# with several pads drives them through a buffer beside it, and hangs on a quadrant buffer
+# instead of a branch, so that its path keeps the same number of cells.
 set from_root {}
 set level3 {}
 foreach gate $gates {
@@ -66,23 +66,26 @@ foreach group [tree_groups $sram_leaves 4] {
 }
 lappend level3 [tree_buffer BUFx12f_ASAP7_75t_L $sram_pads ctsm_gate]
 
-# Branches of up to six gates within 70 um, and the root at their centroid, so that no
-# branch wire is much longer than the others.
+# Branches of up to six gates within 70 um, then four quadrant buffers over the branches and
+# the gates with several pads, and the root at their centroid. With the root driving every
+# branch directly, its wires to the far branches cost up to 120 ps.
 set branches {}
 foreach group [tree_groups $level3 6 70] {
   lappend branches [tree_buffer BUFx16f_ASAP7_75t_L $group cts_branch]
 }
-set root [tree_buffer BUFx24_ASAP7_75t_L $branches cts_root]
-foreach gate $from_root {
-  tree_connect_input $gate [[$root findITerm Y] getNet]
+set second [concat $branches $from_root]
+set quadrants {}
+foreach group [tree_groups $second [expr {([llength $second] + 3) / 4}]] {
+  lappend quadrants [tree_buffer BUFx16f_ASAP7_75t_L $group cts_quadrant]
 }
+set root [tree_buffer BUFx24_ASAP7_75t_L $quadrants cts_root]
 tree_connect_input $root $clock_net
 set left [llength [$clock_net getITerms]]
 if {$left != 1} {
   puts "cts: error: core_clk still drives [expr {$left - 1}] pins besides the root"
   exit 1
 }
-puts "cts: [llength $branches] branches, [llength $from_root] gates on the root, $clock_tree_count buffers"
+puts "cts: [llength $branches] branches, [llength $from_root] gates on the quadrant buffers, $clock_tree_count buffers"
 
 detailed_placement
 check_placement

@@ -3,9 +3,11 @@ source $::env(PROJECT_ROOT)/flow/common/open_corners.tcl
 source $::env(PROJECT_ROOT)/flow/common/hold_margin.tcl
 estimate_parasitics -placement
 
-repair_design
+# Margins absorb the step from estimated to extracted parasitics, which cost 9 ps of setup
+# and two slew limits by 1 ps in the first routed run.
+repair_design -slew_margin 5 -cap_margin 5
 
-repair_timing -setup -skip_pin_swap -max_passes 50
+repair_timing -setup -setup_margin 15 -skip_pin_swap -max_passes 50
 repair_hold core_clk 30
 
 detailed_placement

@@ -32,8 +32,11 @@ set ::clock_tree_built 1
 read_sdc $views/peg_shard_views.sdc
 set_propagated_clock [all_clocks]
 
+# Extracted parasitics reach the timer only through a SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/peg_shard_$corner.spef
+read_spef $views/peg_shard_$corner.spef
 
 write_timing_model -library_name peg_shard_$corner $::env(LEVEL_DIR)/peg_shard_$corner.lib
 if {$corner eq "slow"} {
