@@ -197,6 +197,11 @@ picture-peg_shard:
 	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(PLACED) PICTURE_FILE=runs/peg_shard_placed.png \
 	  $(OPENROAD) flow/common/picture.tcl
 
+.PHONY: picture-peg_shard-routed
+picture-peg_shard-routed:
+	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(SHARD)/6_final.odb PICTURE_FILE=runs/peg_shard_routed.png \
+	  $(OPENROAD) flow/common/picture.tcl
+
 # The flow through global placement and chain stitching, held to the design checks in every
 # mode and to the floorplan and scan targets; both checks must also fail their bad cases.
 .PHONY: ci-flow
@@ -216,6 +221,12 @@ SHARD_LEF ?= $(SHARD)/peg_shard.lef
 SHARD_LIB_SLOW ?= $(SHARD)/peg_shard_slow.lib
 $(SHARD_LEF) $(SHARD_LIB_SLOW) &:
 	$(MAKE) --no-print-directory abstract-peg_shard
+
+# Both levels from a clean checkout to GDS, the signoff command on each and the project's own
+# checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
 
 include mk/model.mk
 

@@ -516,36 +516,49 @@ Floorplan
 ---------
 
 The shards sit in four rows of mirrored pairs beside a north-south spine. The outline of the shard
-is set by 53% utilization, counting standard cells, taps and macros, and is fixed at RTL freeze.
-Until the first synthesis the figures below are the first cut.
+is set by 53% utilization, counting standard cells, taps and macros, and was fixed at RTL freeze
+from the synthesized netlist with scan flops.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - First cut
-     - Fixed at RTL freeze from
+     - Fixed at RTL freeze
+     - From
    * - Shard core
-     - 180 x 145 um
-     - (macro area + synthesized cell and tap area) / 0.53, to be filled from the first synthesis
+     - 181.062 x 149.040 um
+     - SRAM row width, and (macro, cell and tap area) / 0.53 for the height
+   * - Shard die
+     - 183.222 x 151.200 um
+     - Core and a margin of four rows (1.08 um) on every side
    * - Channels
      - 10 um between rows and between a shard and the spine, with no cells
-     - Kept
+     - Kept from the plan
    * - Spine
      - 60 um wide
      - Wire count at the south end
    * - South band
      - 40 um tall
-     - Kept
+     - Kept from the plan
    * - PLL keep-out
      - 40 x 30 um on the south edge, starting 10 um east of the spine
-     - Kept
+     - Kept from the plan
    * - Die
-     - About 450 x 655 um
-     - Shard core, channels and spine
-   * - North row
-     - Starts about 505 um above the south edge
-     - Shard core height
+     - 456.462 x 679.860 um
+     - Shard dies, channels, spine and south band
+
+The outline is derived by ``flow/peg_shard/floorplan.tcl`` from the netlist after the scan swap.
+The width is that of the SRAM row: seven SRAMs of 16.72 um, each with its 8 um pin column, and an
+8 um column for the link registers, 181.04 um, rounded up to the 0.054 um site, 181.062 um. The
+height then follows from the areas of the frozen netlist::
+
+    floorplan: cells 4263.1 um2, macros 9831.4 um2, about 6372 taps
+    floorplan: core 181.062 x 149.040 um, 52.9% utilization
+
+With a tap of 0.029 um², the taps take 186 um², so cells, taps and macros take 14,280 um².
+Divided by 0.53 and by the width, that gives 148.8 um, which rounds up to 552 rows of 0.27 um,
+149.04 um. The clock tree, hold cells and timing repair later raise the routed utilization to
+about 55%.
 
 Shard
 ~~~~~
@@ -558,18 +571,16 @@ clock pin is at the north-west corner, so every SRAM faces its own pin column. T
 the state SRAM sit nearest the spine and the slot SRAMs to the west, so data runs from the link
 edge to the NBBO logic and on to the slot evaluator.
 
-The seven macros take 7 x 16.72 x 84 = 9,831 um², 38% of the 26,100 um² core. At 53% that leaves
-about 4,000 um² for cells and taps, or 0.17 um² per cell at 24,000 cells. A scan flop
-(``SDFHx1_ASAP7_75t_R``) alone is 0.36 um², so the outline depends on the flop count and will be
-recomputed from the synthesized area.
+The seven macros take 7 x 16.72 x 84 = 9,831 um², 36% of the 26,985 um² core. At 53% that
+leaves about 4,450 um² for cells and taps.
 
 Die
 ~~~
 
-The width is 2 x 180 um of shards, 60 um of spine and two 10 um channels, 440 um, with
-5 um at each side, about 450 um. The height is the 40 um south band, four rows of 145 um and three
-10 um channels, 650 um, with 5 um at the north edge, about 655 um. The north row then starts at
-40 + 3 x 155 = 505 um.
+The width is 2 x 183.222 um of shard dies, 60 um of spine and two 10 um channels, 446.4 um,
+with about 5 um at each side, 456.462 um. The height is the 40 um south band, four rows of
+151.2 um and three 10 um channels, 674.8 um, with 5 um at the north edge, 679.860 um. The rows
+start at 40.03, 201.22, 362.40 and 523.63 um.
 
 Spine
 ~~~~~

@@ -42,10 +42,28 @@ placer's routing estimate, since nothing is routed yet.
      - 0.195
      - not routed
      - not taken
+   * - :doc:`shard-03`
+     - routed, signed off with misses
+     - -8.6
+     - -8.6
+     - -2.1
+     - 0
+     - 0
+     - 14,921
+   * - :doc:`shard-04`
+     - routed, signed off with misses
+     - +35.0
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - 14,746
 
-Both runs are of peg_shard. WNS and TNS are those of functional mode. Shift and capture mode
-have 5.6 ns of setup slack, and the same hold misses as functional mode. Area is the placed
-cells, taps and SRAMs. Hold figures come before any hold repair. The clock tree row has
+All runs are of peg_shard. WNS and TNS are those of functional mode. Routed rows give sign-off's
+extracted figures (setup at SS, hold at FF), overflow from global routing and DRC from the router's
+checker; their area is the design area that the flow reports. Shift and capture mode
+have 5.6 ns of setup slack, and the same hold misses as functional mode. Placed rows' area is the placed
+cells, taps and SRAMs, and their hold figures come before any hold repair. The clock tree row has
 propagated clocks and times the slow corner alone.
 
 .. image:: peg_shard_placed.png

@@ -37,8 +37,15 @@ step() {
 step top_function signoff run signoff/damodar_peg.toml --only lock,design,bench,mutants,coverage -j 5 --out "$out/top_function" &
 step shard_function signoff run signoff/peg_shard.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/shard_function" &
 
+# the four-state reset simulation and its bad case, on cores of their own
+step reset_xsim make --no-print-directory reset-xsim test-reset-xsim &
+
 # shard through global placement and chain stitching, with its design and floorplan checks
 step shard_flow make --no-print-directory ci-flow
+
+# scan shift simulation and target checks on the stitched shard, each with its bad case
+step shard_scan make --no-print-directory scan-sim-peg_shard test-scan-sim \
+  SHARD_SCAN_DATABASE=build/peg_shard/3_2_stitch.odb &
 step shard_early signoff run signoff/peg_shard.toml --early build/peg_shard/3_2_stitch.odb -j 2 --out "$out/shard_early"
 
 # The top is judged on its synthesized netlist, which needs the shard's placed abstract. Its
@@ -46,13 +53,18 @@ step shard_early signoff run signoff/peg_shard.toml --early build/peg_shard/3_2_
 step top_synth make --no-print-directory abstract-peg_shard synth-damodar_peg
 step top_early signoff run signoff/damodar_peg.toml --early build/damodar_peg/1_synth.v -D shard_views="$out/no_views" -j 2 --out "$out/top_early"
 
+# The target check's bad cases: a stitched shard with faults, and a top floorplan without the
+# shard's figures.
+step targets make --no-print-directory floorplan-damodar_peg test-targets TARGETS_CASE_DB=build/peg_shard/3_2_stitch.odb \
+  TARGETS_TOP_CASE_DB=build/damodar_peg/2_5_pdn.odb
+
 wait
 
 # summary
 passed=0
 failed=0
 open=0
-for key in top_function shard_function shard_flow shard_early top_synth top_early; do
+for key in top_function shard_function reset_xsim shard_flow shard_scan shard_early top_synth top_early targets; do
   log="$out/$key.log"
   echo "---- $key"
   if [ ! -f "$out/status/$key" ]; then

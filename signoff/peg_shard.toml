@@ -53,11 +53,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop, stitches the chains by location and ties the clock gates' test enables to scan_en after synthesis"
 
-# The shard routes on M2 to M6, and its supply pins are M6 straps. M7 and above belong to the top.
-[routing]
-top_layer = "M6"
-top_supply_layer = "M6"
-
 # Reserved fields of the quote and order words arrive as zeros and are ignored. The shard has
 # no use for test_mode: the top bypasses the reset synchronizer and selects the scan clock.
 [[allow]]

@@ -1,0 +1,55 @@
+Project checks
+==============
+
+The ``signoff`` command judges function, equivalence, timing of each level, layout, power and
+IR drop. A few targets fall outside it, and we check them with our own scripts. Each one exits
+non-zero on a miss or on a figure that it cannot compute, and each has a bad case that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it judges
+     - Bad case
+   * - Scan shift simulation
+     - ``make scan-sim-peg_shard``, ``make scan-sim-damodar_peg``
+     - Traces every chain from ``scan_in`` to ``scan_out`` in the netlist, compares it with the
+       stitching stage's list (order, length at most 280 flops, inversion), then shifts a random
+       pattern through all chains in Icarus with the kit's cell models and reads it back
+     - ``make test-scan-sim``: one chain cut, one that skips a flop, two joined into 442 flops
+   * - Four-state reset simulation
+     - ``make reset-xsim``
+     - The top's RTL in Icarus (flattened by Yosys, which Icarus needs for the SystemVerilog),
+       with an SRAM model whose writes replace the word: no ready output and no
+       ``cross_valid`` is unknown after reset, through two resets and traffic
+     - ``make test-reset-xsim``: the ingress skid's ``ready`` without its reset
+   * - Targets
+     - ``make targets-peg_shard``, ``make targets-damodar_peg``
+     - Hold cell area under 10% of cell area, SLVT share at most 28% of cells, shard
+       utilization (cells, taps and macros over the core), and each SRAM at 2.0 mW or more
+       in the functional power report at TT
+     - ``make test-targets``: a shard with extra hold cells, SLVT cells, a full core and an open
+       SRAM clock, and a top without the shard's figures
+   * - Flat timing
+     - ``make flat-timing``
+     - Both levels' final netlists linked, the top's SPEF and each shard copy's SPEF read by
+       path, at SS and FF in every mode: setup, hold, hold at every shard boundary (15 ps at FF),
+       insertion (590 ps), skew over all core_clk registers and SRAM clock pins (100 ps), and
+       each placement's mean latency against the published one (20 ps)
+     - ``make test-targets``: six faulty figure sets, and a session without parasitics
+   * - Floorplan rules
+     - ``make check-peg_shard``, ``make check-damodar_peg``
+     - Utilization, keep-out, pin sides, macro orientation, chains and routing layers
+     - ``make test-check-floorplan``, ``make check-damodar_peg-bad``
+
+The scan simulation has no cell delays beyond a short clock-to-output on the flops. It proves the
+chains' connections, their inversion, the scan clock path through ``clock_mux`` and the clock
+gates, and ``scan_en``. Shift timing at 100 MHz is judged by sign-off in the ``shift`` mode.
+
+Hold cells are the kit's hold cells (HB*) and the buffers that repair names ``hold*``. The
+utilization target is 53% when the outline is derived. After the clock tree and repair the
+check allows up to 58%, the ceiling of the floorplan check.
+
+CI runs the reset simulation, the scan simulation of the stitched shard and every bad case.
+The checks on routed databases and flat timing run with the full sign-off (``make signoff``).

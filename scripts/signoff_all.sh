@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Full sign-off: both levels rebuilt to GDS, the signoff command on each, then the project's own
+# checks on the routed databases. Each step passes, fails, or is open when listed in signoff/pending.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff_all
+rm -rf "$out"
+mkdir -p "$out/status"
+
+pending_key() {
+  [ -f signoff/pending ] && grep -Eq "^$1[[:space:]]" signoff/pending
+}
+
+step() {
+  local key=$1
+  shift
+  local start=$SECONDS
+  local status=fail
+  echo "signoff: $key started: $*"
+  if "$@" >"$out/$key.log" 2>&1; then
+    status=pass
+  fi
+  if [ "$status" = pass ] && [ "$1" = taskset ] && ! tail -n 5 "$out/$key.log" | grep -Eq '^SIGNOFF PASS'; then
+    status=fail
+  fi
+  echo "$status $((SECONDS - start))" >"$out/status/$key"
+  echo "signoff: $key finished: $status in $((SECONDS - start)) s"
+}
+
+# layouts and views
+step build make --no-print-directory views-peg_shard final-damodar_peg
+if [ "$(cut -d' ' -f1 "$out/status/build")" != pass ]; then
+  tail -n 30 "$out/build.log"
+  echo "signoff: the layouts could not be built"
+  exit 1
+fi
+
+# the signoff command, shard first
+step peg_shard taskset -c 8-11 signoff run signoff/peg_shard.toml -j 4 --out build/signoff/peg_shard
+step damodar_peg taskset -c 4-11 signoff run signoff/damodar_peg.toml -j 8 --out build/signoff/damodar_peg
+
+# the project's own checks
+step scan_sim_peg_shard make --no-print-directory scan-sim-peg_shard SHARD_SCAN_DATABASE=build/peg_shard/6_final.odb
+step scan_sim_damodar_peg make --no-print-directory scan-sim-damodar_peg SHARD_SCAN_DATABASE=build/peg_shard/6_final.odb \
+  TOP_SCAN_DATABASE=build/damodar_peg/6_final.odb
+step reset_xsim make --no-print-directory reset-xsim
+step targets make --no-print-directory targets-damodar_peg
+step flat_timing make --no-print-directory flat-timing
+
+passed=0
+failed=0
+open=0
+for key in peg_shard damodar_peg scan_sim_peg_shard scan_sim_damodar_peg reset_xsim targets flat_timing; do
+  read -r status seconds <"$out/status/$key"
+  echo "---- $key"
+  tail -n 8 "$out/$key.log"
+  if [ "$status" = pass ]; then
+    passed=$((passed + 1))
+  elif pending_key "$key" || tail -n 5 "$out/$key.log" | grep -q '^SIGNOFF OPEN'; then
+    open=$((open + 1))
+    echo "signoff: $key is open, its misses are listed in signoff/pending"
+  else
+    failed=$((failed + 1))
+    echo "signoff: $key FAILED"
+  fi
+done
+echo "signoff: $passed passed, $open open, $failed failed"
+[ "$failed" -eq 0 ] && [ "$open" -eq 0 ]
