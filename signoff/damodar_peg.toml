@@ -4,6 +4,9 @@ include = "signoff/damodar_peg.limits.toml"
 # function: design sources, bench and its runs
 design = "design.json"
 
+# The top with its eight shards takes several times a block's run time in every tool.
+patience = 4
+
 # The kit's SRAM. The bench uses the kit's model, whose writes signoff corrects.
 [[macro]]
 name = "fakeram_256x128"
