@@ -9,8 +9,10 @@ file mkdir $reports
 
 # fill
 set fillers {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fillers ${name}_ASAP7_75t_L
+foreach vt {L R SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -28,11 +30,15 @@ foreach corner {slow fast} {
 
 # timing and clock
 set summary [open $reports/6_final.txt w]
-puts $summary [format "setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, TNS %.1f ps at FF" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
-  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+puts $summary "worst setup over the corners (SS), worst hold over the corners (FF)"
+close $summary
+report_worst_slack -max >> $reports/6_final.txt
+report_tns -max >> $reports/6_final.txt
+report_worst_slack -min >> $reports/6_final.txt
+report_tns -min >> $reports/6_final.txt
+set summary [open $reports/6_final.txt a]
 set shard_outputs [get_pins -of_objects [get_cells u_shard_*] -filter "direction == output"]
-set boundary_path [find_timing_paths -path_delay min -corner fast -through $shard_outputs -group_path_count 1]
+set boundary_path [find_timing_paths -path_delay min -scenes fast -through $shard_outputs -group_path_count 1]
 puts $summary [format "worst hold slack at FF on paths from the shards: %.1f ps" \
   [sta::time_sta_ui [[lindex $boundary_path 0] slack]]]
 set cells 0
@@ -59,8 +65,8 @@ puts [exec cat $reports/6_final.txt]
 source $::env(TOP_FLOW)/clock_report.tcl
 write_clock_report $reports/6_final_clock.txt \
   "Late arrivals at SS from the core_clk pin, extracted wires" $::env(SHARD_LATENCY)
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/6_final_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/6_final_hold.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/6_final_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/6_final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
 report_design_area
 
