@@ -1389,3 +1389,23 @@ sources.VSS = [
   ["M9", 395.000, 650.000],
   ["M9", 395.000, 656.000],
 ]
+
+# reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta", "u_reset_sync.synced"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the two-stage reset synchronizer; in test mode the synchronizer is bypassed and scan controls the reset"
+
+# Reserved fields of the quote and order words are ignored, and the cross word's reserved bits
+# are driven low.
+[[allow]]
+what = "unread_input"
+names = ["order_data[78]", "order_data[79]", "order_data[80]", "order_data[81]", "order_data[82]", "order_data[83]", "order_data[84]", "order_data[85]", "order_data[86]", "order_data[87]", "order_data[88]", "order_data[89]", "order_data[90]", "order_data[91]", "order_data[92]", "order_data[93]", "order_data[94]", "order_data[95]", "order_data[96]", "order_data[97]", "order_data[98]", "order_data[99]", "order_data[100]", "order_data[101]", "order_data[102]", "order_data[103]", "order_data[104]", "order_data[105]", "order_data[106]", "order_data[107]", "order_data[108]", "order_data[109]", "order_data[110]", "order_data[111]", "order_data[112]", "order_data[113]", "order_data[114]", "order_data[115]", "order_data[116]", "order_data[117]", "order_data[118]", "order_data[119]", "order_data[120]", "order_data[121]", "order_data[122]", "order_data[123]", "order_data[124]", "order_data[125]", "quote0_data[11]", "quote0_data[12]", "quote0_data[13]", "quote0_data[14]", "quote0_data[15]", "quote1_data[11]", "quote1_data[12]", "quote1_data[13]", "quote1_data[14]", "quote1_data[15]", "quote2_data[11]", "quote2_data[12]", "quote2_data[13]", "quote2_data[14]", "quote2_data[15]", "quote3_data[11]", "quote3_data[12]", "quote3_data[13]", "quote3_data[14]", "quote3_data[15]"]
+reason = "reserved fields of the order word (bits 125:78) and of each quote word (bits 15:11)"
+
+[[allow]]
+what = "constant_output"
+names = ["cross_data[108]", "cross_data[109]", "cross_data[110]", "cross_data[111]", "cross_data[112]", "cross_data[113]", "cross_data[114]", "cross_data[115]", "cross_data[116]", "cross_data[117]", "cross_data[118]", "cross_data[119]", "cross_data[120]", "cross_data[121]", "cross_data[122]", "cross_data[123]", "cross_data[124]", "cross_data[125]", "cross_data[126]", "cross_data[127]"]
+reason = "reserved bits 127:108 of the cross word, driven low"
