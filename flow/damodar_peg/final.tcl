@@ -20,6 +20,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
+# Netlist, DEF and database are written before extraction, which drops the router's patches:
+# written after it, the first top's GDS lacked ten M2 wires and vias.
+write_verilog $level_dir/6_final.v
+write_def $level_dir/6_final.def
+write_db $::env(STAGE_OUTPUT)
+
 # Extracted once and read back at each corner, since one read serves only one corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -70,10 +76,6 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clo
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
 report_design_area
 
-# netlist, DEF and database
-write_verilog $level_dir/6_final.v
-write_def $level_dir/6_final.def
-write_db $::env(STAGE_OUTPUT)
 
 # GDS: the DEF streamed with the kit's cells and the shard's GDS. The layer file lists its LEFs
 # relative to the DEF's folder, or the vias are lost with only a warning.
