@@ -61,9 +61,10 @@ with the late derate. The skew over every ``core_clk`` register and SRAM clock p
 Each shard publishes one clock latency, the mean arrival at its registers and SRAM clock pins
 from its ``core_clk`` pin. The design value is about 220 ps and at most 240 ps. Flat timing must
 match it within 20 ps at all eight placements. The port registers of the block are clocked within
-the span of the shard sinks, about 320 + 220 = 540 ps after the PLL pin. The chip should balance
-its feed handlers, gateway and cross consumer against that arrival. None of these figures has
-been measured.
+the span of the shard sinks, planned at about 320 + 220 = 540 ps after the PLL pin. The chip should
+balance its feed handlers, gateway and cross consumer against that arrival. In the first routed
+layout the shard publishes 290 ps and the top's registers sit between 607 and 702 ps, so the
+figures below still miss their limits.
 
 Reset
 -----
@@ -140,8 +141,7 @@ south edge at the spine.
 Floorplan and keep-out
 ----------------------
 
-The die is about 450 x 655 um, from the first-cut shard outline of 180 x 145 um. The outline is
-fixed at RTL freeze from the first synthesis, and the die size will change with it. The spine
+The die is 456.462 x 679.860 um, from the shard outline fixed at RTL freeze. The spine
 runs north and south through the middle of the block, and the south band is 40 um tall.
 
 The PLL keep-out is 40 x 30 um on the south edge, starting 10 um east of the spine. The block
@@ -158,44 +158,44 @@ over the die.
 
 The static drop limit is 3% per rail from the bumps. Inside the block it is shared as 0.5% in each
 shard and 2.5% in the top. The analysis counts each SRAM at 2.0 mW or more at full load, so the 56
-SRAMs draw at least 112 mW. The total power of the block comes from the sustained workload of the
-testbench and has not been measured.
+SRAMs draw at least 112 mW. In the testbench's sustained workload each shard draws 24.1 mW, and
+the first routed top passes its IR analysis with these bumps.
 
-What is estimated
------------------
+Figures
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Status
+     - Source
    * - Die size
-     - About 450 x 655 um
-     - First cut, fixed at RTL freeze
+     - 456.462 x 679.860 um
+     - Floorplan, fixed at RTL freeze
    * - Shard outline
-     - 180 x 145 um at 53% utilization
-     - First cut, fixed at RTL freeze from the first synthesis
+     - 183.222 x 151.200 um die, 181.062 x 149.040 um core, 53% utilization
+     - Floorplan, fixed at RTL freeze
    * - Cell counts
-     - About 14,000 in the top and 24,000 per shard
-     - Estimate, to be replaced by the first synthesis
+     - 43,415 in the top and 34,437 per shard, routed, without fill and taps
+     - Runs top-01 and shard-04
    * - Insertion delay
-     - 580 ps budget, 590 ps limit
-     - Not measured yet
+     - 752.5 ps, against a 590 ps limit
+     - Flat timing at SS, runs top-01 and shard-04
    * - Published shard latency
-     - About 220 ps, at most 240 ps
-     - Not measured yet
+     - 290 ps, against at most 240 ps
+     - Run shard-04, extracted, at SS with the late derate
    * - Skew
-     - 90 ps budget, 100 ps limit
-     - Not measured yet
+     - 147.9 ps, against a 100 ps limit
+     - Flat timing at SS
    * - SRAM power
-     - About 2.3 mW each from the typical-only Liberty
+     - 2.29 mW or more each from the typical-only Liberty
      - Estimate
-   * - Block power and IR drop
-     -
-     - Not measured yet
+   * - Shard power
+     - 24.1 mW in the workload, 16.2 mW of it in the SRAMs
+     - Sign-off of run shard-04
    * - Chain count and length
-     - 240 chains of at most 280 flops
-     - First cut, set from the first synthesis
+     - 240 chains: 48 of at most 224 flops in the top, 24 of at most 221 in each shard
+     - Stitched layouts
 
-The design is not signed off.
+The design is not signed off, and the clock figures above miss their limits.

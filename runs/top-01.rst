@@ -53,7 +53,8 @@ on the reserved fields and the reset synchronizer, which were not yet listed; wi
 both pass. It failed lvs (10 M2 wires and vias missing from the GDS) and routing (Min_Area and
 Corner_Spacing markers, 'no wire has a patch'): the final stage had written the database and
 DEF after extraction, which drops the router's patches. With the writes moved ahead of the
-extraction, ``--only routing,lvs`` on the new final stage passes lvs. The other misses:
+extraction, ``--only routing,lvs`` on the new final stage passes both (routing 6 of 6 items,
+lvs 7 of 7). The other misses:
 
 - slack: hold -17.4 ps at FF on 327 endpoints, from the return links into the egress arbiter;
 - electrical: 124 pins over the 320 ps slew limit at SS (worst 492 ps), one pin 0.1 fF over its

@@ -55,7 +55,7 @@ step top_early signoff run signoff/damodar_peg.toml --early build/damodar_peg/1_
 
 # The target check's bad cases: a stitched shard with faults, and a top floorplan without the
 # shard's figures.
-step targets make --no-print-directory floorplan-damodar_peg test-targets TARGETS_CASE_DB=build/peg_shard/3_2_stitch.odb \
+step target_cases make --no-print-directory floorplan-damodar_peg test-targets TARGETS_CASE_DB=build/peg_shard/3_2_stitch.odb \
   TARGETS_TOP_CASE_DB=build/damodar_peg/2_5_pdn.odb
 
 wait
@@ -64,7 +64,7 @@ wait
 passed=0
 failed=0
 open=0
-for key in top_function shard_function reset_xsim shard_flow shard_scan shard_early top_synth top_early targets; do
+for key in top_function shard_function reset_xsim shard_flow shard_scan shard_early top_synth top_early target_cases; do
   log="$out/$key.log"
   echo "---- $key"
   if [ ! -f "$out/status/$key" ]; then

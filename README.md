@@ -2,11 +2,11 @@
 
 Damodar-PEG is the peg repricer of a dark-pool matching chip, which forms the national best bid and offer from three direct feeds and the SIP, reprices pegged orders from it and sends a cross candidate when the best buy meets the best sell. It is built in ASAP7 for an 800 MHz core clock, as a top level with eight hardened shards of 256 symbols each.
 
-![Placed layout of Damodar-PEG](runs/damodar_peg_placed.png)
+![Routed layout of Damodar-PEG](runs/damodar_peg_routed.png)
 
-The picture shows the placed top (detailed placement, before the clock tree), made by `make picture-damodar_peg`.
+The picture shows the routed top of run top-01, with the eight shards as blocks, made by the final stage of `make final-damodar_peg`.
 
-The folder doc/ holds the specification, the interface, the design review and the integration notes.
+The folder doc/ holds the specification, the interface, the design review, the integration notes and the project's own checks. The folder runs/ holds the run records.
 
 ## Targets
 
@@ -14,36 +14,40 @@ Timing targets hold at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF, in f
 
 | Target | Limit | Measured |
 | --- | --- | --- |
-| core_clk | 800 MHz | placed with ideal clocks at SS: shard WNS +187 ps, top WNS +30 ps (runs shard-02 and the top's placement; estimates) |
-| Scan shift | 100 MHz from a south-edge pin | not measured yet |
-| Scan chains | full scan, at most 300 flops per chain | shard stitched into 24 chains of about 221 flops; the top is not stitched yet |
-| Clock gating | used | 62 gates in the shard, 79 in the top (synthesis) |
-| Setup uncertainty | 40 ps | not measured yet |
-| Hold uncertainty | 8 ps | not measured yet |
-| Quote input delay | 500 ps | not measured yet |
-| Order input delay | 680 ps | not measured yet |
-| Cross output delay | 560 ps | not measured yet |
-| Quote at pin to cross at pin, no contention (`quote_to_cross_cycles`) | at most 19 cycles | 18 cycles in every row at both parities (bench, RTL) |
-| Same-symbol event spacing (`same_symbol_spacing_cycles`) | at most 4 cycles | 2 cycles (bench, RTL) |
-| Sustained throughput (`events_per_kcycle`) | at least 3,990 events per 1,000 cycles | 3,994 (bench, RTL) |
-| Skew over all core_clk flops and SRAM clock pins, flat | 100 ps | not measured yet |
-| Insertion delay from the PLL pin | at most 590 ps | not measured yet |
-| Hold buffers | under 10% of cell area | not measured yet |
-| SLVT cells | at most 28% of cells | 20.4% in the shard at synthesis |
-| Static IR drop per rail, with 2.0 mW per SRAM | 3% | not measured yet |
-| Shard port budgets and one published clock latency | written | not measured yet |
-| Flat timing against the published latency, all eight placements | within 20 ps | not measured yet |
-| Hold at every shard boundary | closed | not measured yet |
+| core_clk | 800 MHz | setup +35.0 ps in the shard (run shard-04, sign-off, SS, extracted); top on its own with shard views +62.0 ps; flat across both levels -151.8 ps on a chain-end input (scan_in[202] to shard 6), see runs/top-01-flat-timing.txt |
+| Scan shift | 100 MHz from a south-edge pin | shift mode setup +5.6 ns in the shard (sign-off); flat +1,347.7 ps at SS |
+| Scan chains | full scan, at most 300 flops per chain | shard 24 chains of at most 221 flops, top 48 of at most 224; all 240 chains shift a pattern through on the routed netlists (scan shift simulation) |
+| Clock gating | used | 62 gates in the shard, 79 in the top |
+| Setup uncertainty | 40 ps | in every SDC and judged by sign-off |
+| Hold uncertainty | 8 ps | in every SDC and judged by sign-off |
+| Quote, order and cross budgets | 500, 680 and 560 ps | in the top's SDC and judged by sign-off |
+| Quote at pin to cross at pin, no contention (`quote_to_cross_cycles`) | at most 19 cycles | 18 cycles in every row at both parities (bench, RTL and gate level) |
+| Same-symbol event spacing (`same_symbol_spacing_cycles`) | at most 4 cycles | 2 cycles (bench) |
+| Sustained throughput (`events_per_kcycle`) | at least 3,990 events per 1,000 cycles | 3,994 (bench) |
+| Skew over all core_clk flops and SRAM clock pins, flat | 100 ps | 147.9 ps at SS: missed |
+| Insertion delay from the PLL pin | at most 590 ps | 752.5 ps at SS: missed |
+| Shard clock pins from the PLL pin | at most 320 ps, within 10 ps | 335.8 to 359.4 ps: missed (run top-01, final stage report) |
+| Published shard latency | about 220 ps, at most 240 ps | 290 ps: missed (run shard-04) |
+| Flat timing against the published latency, all eight placements | within 20 ps | 317.2 to 331.5 ps against 290 ps: missed |
+| Hold at every shard boundary | 15 ps at FF, flat | 3.7 ps into shard 0 and 11.9 ps into shard 1 at FF: missed; the other six pass |
+| Hold buffers | under 10% of cell area | shard 7.20%, top and 8 shards 7.92%, the top's own cells 11.65% |
+| SLVT cells | at most 28% of cells | shard 12.30%, top and 8 shards 11.55% |
+| Shard utilization | 53% | 52.9% at the outline, 54.65% routed |
+| SRAM power | 2.0 mW or more each | at least 2.289 mW (typical-only SRAM view, an estimate) |
+| Static IR drop per rail, with 2.0 mW per SRAM | 3% at the bumps, 0.5% in a shard | top passes with the plan's bumps; shard 0.678% on VSS: missed |
+
+Figures marked flat come from `make flat-timing` on the sign-off runs' netlists and SPEF. Paths that touch the SRAM rest on its typical-only view and are estimates.
 
 ## Build
 
 | Command | What it does |
 | --- | --- |
-| `make place` | Builds both levels through detailed placement (`make place-peg_shard`, `make place-damodar_peg`) |
-| `make cts-peg_shard` | A first clock tree of the shard, with its measured latency |
-| `make model` | Runs the Murphi models of the spine link and the shard's read-update loop (not in CI) |
+| `make views-peg_shard` | The shard from RTL to routed database, GDS, LEF and Liberty at SS, FF and TT (each corner written in a session of its own) |
+| `make final-damodar_peg` | The top from RTL to routed database and GDS, with the shard's views and GDS |
+| `make signoff` | Both levels rebuilt, `signoff` on the shard and then the top, and the project's own checks (doc/checks.rst); takes hours, not in CI |
+| `make model` | The Murphi models of the spine link and the shard's read-update loop (not in CI) |
 
-Routing, GDS, the hand-off views and `make signoff` do not exist yet.
+Stages are kept by the content of their inputs, so a rerun starts from the first stage whose inputs changed. Each level runs on fixed cores with a fixed thread count.
 
 ## Test
 
@@ -51,7 +55,11 @@ Routing, GDS, the hand-off views and `make signoff` do not exist yet.
 make ci
 ```
 
-This is the command that continuous integration runs (`.ci/run` calls it). It runs `signoff` on the function of both levels with mutants, the shard flow through global placement and chain stitching with the design and floorplan checks (each also shown failing on a bad case), and `signoff --early` on the stitched shard and on the top's synthesized netlist. The top's early run has no shard views yet, so paths into the shards are not judged there. Items that fail and are listed in signoff/pending are reported as open.
+This is the command that continuous integration runs (`.ci/run` calls it). It runs `signoff` on the function of both levels with mutants and coverage, the shard flow through global placement and chain stitching with the design and floorplan checks, the scan shift simulation of the stitched shard, the four-state reset simulation, the bad case of every project check (each must fail), and `signoff --early` on the stitched shard and on the top's synthesized netlist. The top's early run has no shard views, so paths into the shards are left to the full run. Items that fail and are listed in signoff/pending are reported as open. It took 20 minutes on a clean clone beside other runs.
+
+## RTL freeze
+
+The RTL is frozen at commit bcf2238. The runs of the first full pass called for no RTL change: every miss below is in the layout or its constraints. From here an RTL change needs a reason from a report, a review or a failing test. The shard outline that 53% utilization gives is 181.062 x 149.040 um of core in a die of 183.222 x 151.200 um, derived in the specification (Floorplan).
 
 ## Tools
 
@@ -60,9 +68,15 @@ This is the command that continuous integration runs (`.ci/run` calls it). It ru
 | `signoff` | The project's sign-off. Only a SIGNOFF PASS verdict is signed off. |
 | OpenROAD-flow-scripts, OpenROAD | Flow through synthesis, then the project's own Tcl stages |
 | Yosys with read_slang | Synthesis of the SystemVerilog RTL |
-| Verilator, Icarus Verilog | Testbench, and the four-state reset simulation |
+| Verilator, Icarus Verilog | Testbench; the scan shift simulation and the four-state reset simulation (Icarus) |
+| OpenSTA (`sta`) | Flat timing across both levels |
+| KLayout | GDS streaming |
 | rumur | Murphi model checking |
 
 ## Status
 
-The design is not signed off. Both levels are placed. The bench passes at both levels with coverage of 100% of lines and 98.7% of branches. Open items: the top's mutants (25 of 30 caught, 26 needed, listed in signoff/pending), the shard clock latency (a stock tree gives 404 ps against the planned 220 ps), and every stage after placement: clock trees, routing, GDS, the hand-off views, flat timing and the project's own scan, four-state and target checks.
+The design is not signed off. Both levels are routed to GDS (runs shard-04 and top-01), and `signoff` has run in full on each. The shard's verdict is SIGNOFF OPEN: its three misses (hold by 3.3 ps, scan-enable slew, IR drop of 0.68% against 0.5%) stand in signoff/pending. The top's first full run failed; its misses and the fixes that followed are in runs/top-01.rst, and those left stand in signoff/pending. The project's own checks pass for the scan shift simulation at both levels, the four-state reset simulation and the shard's targets, and miss for the top's hold cell share and for flat timing.
+
+The largest open item is the clock: the shard publishes 290 ps against the planned 240 ps, the top's trunk reaches the shard pins at 336 to 359 ps against 320 ps, so the latest sink sits at 752 ps against the 590 ps insertion limit, and flat skew is 148 ps against 100 ps. Hold at FF is repaired on estimated parasitics at both levels, and misses by a few picoseconds once extracted; an ECO stage on the routed database, which would repair on extracted parasitics, is not working yet.
+
+`signoff` is used as installed, and no item is open because of the command itself.
