@@ -62,8 +62,8 @@ lvs 7 of 7). The other misses:
 - the project's checks: the top's own hold cells take 11.65% of its cell area (7.92% with the
   shards), and flat timing misses insertion (752.5 ps), skew (147.9 ps), each placement's latency
   against the published 290 ps (317 to 332 ps), boundary hold into shards 0 and 1 (3.7 and
-  11.9 ps at FF) and setup on a chain-end input (-151.8 ps). The excerpt is in
-  ``top-01-flat-timing.txt``.
+  11.9 ps at FF) and setup on a chain-end input (-151.8 ps). The excerpt of the flat timing
+  report is kept beside this record.
 
 Equivalence, the bench (16 runs, RTL and gate level), coverage, mutants, power, IR drop with the
 plan's bumps, clocks, constraints and exceptions passed. All 240 chains shift a pattern through

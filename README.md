@@ -14,7 +14,7 @@ Timing targets hold at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF, in f
 
 | Target | Limit | Measured |
 | --- | --- | --- |
-| core_clk | 800 MHz | setup +35.0 ps in the shard (run shard-04, sign-off, SS, extracted); top on its own with shard views +62.0 ps; flat across both levels -151.8 ps on a chain-end input (scan_in[202] to shard 6), see runs/top-01-flat-timing.txt |
+| core_clk | 800 MHz | setup +35.0 ps in the shard (run shard-04, sign-off, SS, extracted); top on its own with shard views +62.0 ps; flat across both levels -151.8 ps on a chain-end input (scan_in[202] to shard 6), see the flat timing excerpt of run top-01 |
 | Scan shift | 100 MHz from a south-edge pin | shift mode setup +5.6 ns in the shard (sign-off); flat +1,347.7 ps at SS |
 | Scan chains | full scan, at most 300 flops per chain | shard 24 chains of at most 221 flops, top 48 of at most 224; all 240 chains shift a pattern through on the routed netlists (scan shift simulation) |
 | Clock gating | used | 62 gates in the shard, 79 in the top |
@@ -44,7 +44,7 @@ Figures marked flat come from `make flat-timing` on the sign-off runs' netlists 
 | --- | --- |
 | `make views-peg_shard` | The shard from RTL to routed database, GDS, LEF and Liberty at SS, FF and TT (each corner written in a session of its own) |
 | `make final-damodar_peg` | The top from RTL to routed database and GDS, with the shard's views and GDS |
-| `make signoff` | Both levels rebuilt, `signoff` on the shard and then the top, and the project's own checks (doc/checks.rst); takes hours, not in CI |
+| `make signoff` | Both levels rebuilt, `signoff` on the shard and then the top, and the project's own checks (Project checks); takes hours, not in CI |
 | `make model` | The Murphi models of the spine link and the shard's read-update loop (not in CI) |
 
 Stages are kept by the content of their inputs, so a rerun starts from the first stage whose inputs changed. Each level runs on fixed cores with a fixed thread count.
@@ -75,7 +75,7 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS (runs shard-04 and top-01), and `signoff` has run in full on each. The shard's verdict is SIGNOFF OPEN: its three misses (hold by 3.3 ps, scan-enable slew, IR drop of 0.68% against 0.5%) stand in signoff/pending. The top's first full run failed; its misses and the fixes that followed are in runs/top-01.rst, and those left stand in signoff/pending. The project's own checks pass for the scan shift simulation at both levels, the four-state reset simulation and the shard's targets, and miss for the top's hold cell share and for flat timing.
+The design is not signed off. Both levels are routed to GDS (runs shard-04 and top-01), and `signoff` has run in full on each. The shard's verdict is SIGNOFF OPEN: its three misses (hold by 3.3 ps, scan-enable slew, IR drop of 0.68% against 0.5%) stand in signoff/pending. The top's first full run failed; its misses and the fixes that followed are in the run record top-01, and those left stand in signoff/pending. The project's own checks pass for the scan shift simulation at both levels, the four-state reset simulation and the shard's targets, and miss for the top's hold cell share and for flat timing.
 
 The largest open item is the clock: the shard publishes 290 ps against the planned 240 ps, the top's trunk reaches the shard pins at 336 to 359 ps against 320 ps, so the latest sink sits at 752 ps against the 590 ps insertion limit, and flat skew is 148 ps against 100 ps. Hold at FF is repaired on estimated parasitics at both levels, and misses by a few picoseconds once extracted; an ECO stage on the routed database, which would repair on extracted parasitics, is not working yet.
 
