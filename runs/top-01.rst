@@ -65,6 +65,12 @@ lvs 7 of 7). The other misses:
   11.9 ps at FF) and setup on a chain-end input (-151.8 ps). The excerpt of the flat timing
   report is kept beside this record.
 
+The drc check (626 of the die's 3,128 windows, an hour) judged the same GDS without patches and
+failed on V1 enclosure by M2 (27,451), corner spacing on M2 (198) and M3 (1,494) and the 10
+missing wires, all of which the router's patches cover. It was not run again on the fixed GDS.
+The run's verdict was SIGNOFF FAIL, with levels open because the shard is open, and record
+failing because the run had no ``--record``.
+
 Equivalence, the bench (16 runs, RTL and gate level), coverage, mutants, power, IR drop with the
 plan's bumps, clocks, constraints and exceptions passed. All 240 chains shift a pattern through
 on the routed netlists.
