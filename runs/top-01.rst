@@ -67,9 +67,15 @@ lvs 7 of 7). The other misses:
 
 The drc check (626 of the die's 3,128 windows, an hour) judged the same GDS without patches and
 failed on V1 enclosure by M2 (27,451), corner spacing on M2 (198) and M3 (1,494) and the 10
-missing wires, all of which the router's patches cover. It was not run again on the fixed GDS.
-The run's verdict was SIGNOFF FAIL, with levels open because the shard is open, and record
-failing because the run had no ``--record``.
+missing wires, all of which the router's patches cover. The run's verdict was SIGNOFF FAIL, with
+levels open because the shard is open, and record failing because the run had no ``--record``.
+
+A second full run on the mended GDS (``signoff run signoff/damodar_peg.toml --record``, 8 cores)
+passed drc (626 windows, 3,382 s; 492,216 markers lie in the 19 rules that stock blocks also
+break and are not judged), structure, crossings, routing and lvs, and wrote the top's figures to
+runs/signoff.csv. Its verdict was SIGNOFF FAIL with 25 checks passed: drc and record failed only
+because their pending rows had nothing left to fail, and those rows are gone. Slack and
+electrical stay open with the figures above, and levels stays open while the shard is.
 
 Equivalence, the bench (16 runs, RTL and gate level), coverage, mutants, power, IR drop with the
 plan's bumps, clocks, constraints and exceptions passed. All 240 chains shift a pattern through

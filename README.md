@@ -75,7 +75,7 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS (runs shard-04 and top-01), and `signoff` has run in full on each. The shard's verdict is SIGNOFF OPEN: its three misses (hold by 3.3 ps, scan-enable slew, IR drop of 0.68% against 0.5%) stand in signoff/pending. The top's first full run gave SIGNOFF FAIL. Its structure, crossing, routing and LVS failures were mended and pass in partial reruns; DRC was not run again on the mended GDS. The misses and fixes are in the run record top-01, and those left stand in signoff/pending. The project's own checks pass for the scan shift simulation at both levels, the four-state reset simulation and the shard's targets, and miss for the top's hold cell share and for flat timing.
+The design is not signed off. Both levels are routed to GDS (runs shard-04 and top-01), and `signoff` has run in full on each. The shard's verdict is SIGNOFF OPEN: its three misses (hold by 3.3 ps, scan-enable slew, IR drop of 0.68% against 0.5%) stand in signoff/pending. The top's first full run gave SIGNOFF FAIL. Its structure, crossing, routing and LVS failures were mended, and a second full run with `--record` on the mended GDS passed them and DRC; its figures are in runs/signoff.csv. The misses and fixes are in the run record top-01, and those left (slack and electrical, and levels while the shard is open) stand in signoff/pending. The project's own checks pass for the scan shift simulation at both levels, the four-state reset simulation and the shard's targets, and miss for the top's hold cell share and for flat timing.
 
 The largest open item is the clock: the shard publishes 290 ps against the planned 240 ps, the top's trunk reaches the shard pins at 336 to 359 ps against 320 ps, so the latest sink sits at 752 ps against the 590 ps insertion limit, and flat skew is 148 ps against 100 ps. Hold at FF is repaired on estimated parasitics at both levels, and misses by a few picoseconds once extracted; an ECO stage on the routed database, which would repair on extracted parasitics, is not working yet.
 
