@@ -102,10 +102,12 @@ abstract-peg_shard: place-peg_shard
 # Timing repair after the tree, routing and the hand-off views follow it.
 .PHONY: cts-peg_shard
 cts-peg_shard: place-peg_shard
-	@$(call shard_stage,4_1_cts,$(SHARD)/3_3_placed.odb,cts,flow/common/clock_tree.tcl flow/common/clock_latency.tcl)
+	@$(call shard_stage,4_1_cts,$(SHARD)/3_3_placed.odb,cts,flow/common/clock_tree.tcl flow/common/clock_latency.tcl \
+	  flow/common/scan_order.tcl)
 
 # Repair at both corners, global and detailed routing
-SHARD_ROUTE_TCL := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/hold_margin.tcl
+SHARD_ROUTE_TCL := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/hold_margin.tcl \
+  flow/common/ports.tcl
 .PHONY: route-peg_shard
 route-peg_shard: cts-peg_shard
 	@$(call shard_stage,4_2_repair,$(SHARD)/4_1_cts.odb,repair,$(SHARD_ROUTE_TCL))
@@ -123,7 +125,8 @@ final-peg_shard: route-peg_shard
 # Hand-off views of the routed shard, one corner per session. They replace the placed
 # abstract's LEF and slow model, under the same names, for the top.
 shard_view = $(STAGE) $(SHARD) views_$(1) $(SHARD)/peg_shard_$(1).lib \
-  "$(SHARD)/6_final.odb flow/common/platform.tcl flow/peg_shard/views.tcl constraints/peg_shard_func.sdc" "" -- \
+  "$(SHARD)/6_final.odb flow/common/platform.tcl flow/peg_shard/views.tcl flow/common/clock_latency.tcl \
+  constraints/peg_shard_func.sdc" "" -- \
   env LEVEL=peg_shard LEVEL_DIR=$(SHARD) STAGE_INPUT=$(SHARD)/6_final.odb VIEW_CORNER=$(1) \
   $(OPENROAD) flow/peg_shard/views.tcl
 

@@ -459,6 +459,18 @@ equal wires, and the leaf trees of the row's top registers. The shard's clock pi
 middle of its logic band on the spine-facing edge, and the shard builds its own tree, with its
 SRAM clock pins hung on the register tree.
 
+The shard's tree has four cells between its pin and every sink: a root at the core's centre, four
+quadrant buffers, branches of up to 12 leaves within 60 um, and leaves of up to 16 registers within
+30 um. A clock gate is the driver of its own leaf. A gate whose registers need several leaves gets
+a copy, with the same enable and test enable, for each further leaf, so gated and free registers
+pass the same cells. Each SRAM clock pin has a leaf of its own beside it. Leaves that come early
+get delay buffers ahead of them. The port, root and quadrant nets route at double spacing.
+
+The top's trunk runs 6 um west of the spine's middle and the H's arms 6 um east of it, so that
+the arm that runs back south does not share the trunk's routing column. The trunk, the H and the
+taps' wires to the shard pins route at double spacing. Double width is not used: the kit's M2 to
+M6 take only rectangles, and wide clock wires left violations of that rule at their vias.
+
 The shard publishes one latency, the mean clock arrival at its registers and SRAM clock pins from
 its ``core_clk`` pin, at SS with the late derate. Every figure below is at SS, flat and extracted,
 with the late derate on insertion.
@@ -510,7 +522,12 @@ then each shard has 24 bits in shard order, wired straight to its ``scan_in`` an
 
 Clock gates are inferred from register enables at synthesis and use ``clock_gate``, an
 ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable, so every gated flop shifts in
-``shift``. ``scan_clk`` shifts at 100 MHz from its south-edge pin.
+``shift``. The shard's clock tree upsizes its gates to ``ICGx4_ASAP7_75t_L`` and copies them, one
+for each leaf; the top upsizes its own to ``ICGx2``. The chains are first stitched by location, each out along
+one half of a horizontal band of flops and back along the other, so both ends face the chain's
+pins. Once the clock tree is built, each half of a chain takes its flops leaf by leaf, so that a
+shift from one flop to the next crosses a clock skew only where it changes leaf; each chain keeps
+its flops, its length and its pins. ``scan_clk`` shifts at 100 MHz from its south-edge pin.
 
 Floorplan
 ---------

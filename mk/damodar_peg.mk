@@ -24,7 +24,7 @@ TOP_NETLIST ?= $(TOP)/1_synth.v
 TOP_PLACE_DENSITY ?= 0.55
 # The shard's published latency: the mean late arrival at its registers and SRAM clock pins from
 # its core_clk pin at SS, extracted, without a driving cell (run shard-04).
-SHARD_LATENCY ?= 290
+SHARD_LATENCY ?= 220
 
 TOP_ORFS := $(TOP_PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP)/orfs \
@@ -76,7 +76,8 @@ top_corner_stage = $(call top_stage,$(1),$(2) $(TOP_SDC) $(TOP_FLOW)/corners.tcl
 
 .PHONY: cts-damodar_peg
 cts-damodar_peg: place-damodar_peg
-	@$(call top_stage,4_1_cts,$(TOP)/3_2_stitch.odb $(TOP_SDC) $(TOP_FLOW)/clock_report.tcl,cts,latency=$(SHARD_LATENCY))
+	@$(call top_stage,4_1_cts,$(TOP)/3_2_stitch.odb $(TOP_SDC) $(TOP_FLOW)/clock_report.tcl \
+	  flow/common/scan_order.tcl,cts,latency=$(SHARD_LATENCY))
 	@$(call top_corner_stage,4_2_repair,$(TOP)/4_1_cts.odb,repair,latency=$(SHARD_LATENCY))
 
 # Global routing is where congestion and timing are judged; detailed routing follows.

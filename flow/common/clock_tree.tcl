@@ -3,8 +3,8 @@
 # We build the tree ourselves rather than with clock_tree_synthesis, because the tree builder
 # balances the 62 gated branches against the free registers with chains of delay buffers and
 # gives every gated net an H-tree of its own, which took the shard to 400 ps. Here every sink
-# sees the same cells after the clock port: root, quadrant, branch, gate (a clock gate or a
-# buffer that stands in for one), pad and leaf.
+# sees the same number of cells after the clock port: root, quadrant, branch and leaf, where a
+# leaf is a buffer or a copy of a clock gate.
 
 set clock_tree_count 0
 
@@ -96,16 +96,25 @@ proc tree_move {inst loads} {
   $inst setPlacementStatus PLACED
 }
 
-# Leaves of at most leaf_size register clock pins under each pad. Every pad drives at most
-# pad_size leaves, so a large gated net gets several pads.
-proc tree_below {sinks leaf_size pad_size prefix} {
-  set pads {}
-  set leaves {}
-  foreach group [tree_groups $sinks $leaf_size 40] {
-    lappend leaves [tree_buffer BUFx8_ASAP7_75t_L $group ${prefix}_leaf]
+# A copy of a clock gate with the same enable and test enable, placed at the centroid of the
+# loads that move to its output. Each copy gates only its own leaf, so the gate is the leaf
+# driver and adds no stage of its own.
+proc tree_gate_copy {gate master_name loads prefix} {
+  global block clock_tree_count
+  set master [[ord::get_db] findMaster $master_name]
+  incr clock_tree_count
+  set name ${prefix}_$clock_tree_count
+  set inst [odb::dbInst_create $block $master $name]
+  foreach pin {ENA SE} {
+    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
-  foreach group [tree_groups $leaves $pad_size] {
-    lappend pads [tree_buffer BUFx12f_ASAP7_75t_L $group ${prefix}_pad]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
   }
-  return $pads
+  [$inst findITerm GCLK] connect $net
+  tree_move $inst $loads
+  return $inst
 }

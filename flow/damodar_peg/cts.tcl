@@ -87,24 +87,39 @@ set north_y [expr {($tap_y(2) + $tap_y(3)) / 2}]
 # trunk buffer is SLVT, since at SS each LVT stage took 45 ps and the pins' budget is 320 ps.
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_start 2.0
-set steps [expr {int(ceil(($centre_y - $trunk_start + abs($mux_x - $spine_x)) / 80.0))}]
+# The trunk runs 6 um west of the spine's middle and the H's arms 6 um east of it: in top-01 both
+# shared one column, and the south arm, which runs back beside the trunk, reached its taps 17 ps
+# after the north arm at FF on the global routes.
+set trunk_x [expr {$spine_x - 6.0}]
+set arm_x [expr {$spine_x + 6.0}]
+set steps [expr {int(ceil(($centre_y - $trunk_start + abs($mux_x - $trunk_x)) / 80.0))}]
 set step [expr {($centre_y - $trunk_start) / $steps}]
 set net [clock_buffer clock_trunk_0 $trunk_buffer $mux_x $trunk_start $clock_net]
 for {set index 1} {$index <= $steps} {incr index} {
-  set net [clock_buffer clock_trunk_$index $trunk_buffer $spine_x [expr {$trunk_start + $index * $step}] $net]
+  set net [clock_buffer clock_trunk_$index $trunk_buffer $trunk_x [expr {$trunk_start + $index * $step}] $net]
 }
 set centre $net
 
 # The H: from the centre to the midpoints between row pairs, then to the four taps. Both arms have
 # the same buffers on the same lengths.
-set arm_south [clock_buffer clock_arm_south $trunk_buffer $spine_x [expr {($centre_y + $south_y) / 2}] $centre]
-set arm_north [clock_buffer clock_arm_north $trunk_buffer $spine_x [expr {($centre_y + $north_y) / 2}] $centre]
-set split_south [clock_buffer clock_split_south $trunk_buffer $spine_x $south_y $arm_south]
-set split_north [clock_buffer clock_split_north $trunk_buffer $spine_x $north_y $arm_north]
-set tap_buffer BUFx12f_ASAP7_75t_SL
+set arm_south [clock_buffer clock_arm_south $trunk_buffer $arm_x [expr {($centre_y + $south_y) / 2}] $centre]
+set arm_north [clock_buffer clock_arm_north $trunk_buffer $arm_x [expr {($centre_y + $north_y) / 2}] $centre]
+set split_south [clock_buffer clock_split_south $trunk_buffer $arm_x $south_y $arm_south]
+set split_north [clock_buffer clock_split_north $trunk_buffer $arm_x $north_y $arm_north]
+set tap_buffer BUFx16f_ASAP7_75t_SL
 for {set row 0} {$row < 4} {incr row} {
   set split [expr {$row < 2 ? $split_south : $split_north}]
   set tap($row) [clock_buffer clock_tap_$row $tap_buffer $spine_x $tap_y($row) $split]
+}
+
+# The trunk, the H and the taps' wires to the shard pins are the longest clock wires: double
+# spacing lowers their coupling. Double width, which would halve their resistance, left
+# violations of the kit's rectangles-only rule on M4 and M5 in the shard.
+create_ndr -name clock_trunk -spacing *2
+foreach net [$block getNets] {
+  if {[regexp {^clock_(trunk|arm|split|tap)_} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 
 # Each top sink goes to the nearest row, on one of two roots at its tap: one for the clock gates
@@ -253,6 +268,15 @@ for {set round 0} {$round < 3} {incr round} {
   puts "clock: round $round, $padded delay buffers in all"
   if {!$moved} break
 }
+
+# The top's chains, from the net behind each scan_in port buffer to each scan_out port buffer,
+# now run leaf by leaf.
+source $::env(PROJECT_ROOT)/flow/common/scan_order.tcl
+set scan_ends {}
+for {set index 0} {[set tail [$block findInst scan_out_buffer_$index]] ne "NULL"} {incr index} {
+  lappend scan_ends [list [$block findNet scan_chain_${index}_in] [$tail findITerm A]]
+}
+scan_reorder_by_leaf $scan_ends $::env(LEVEL_DIR)/scan_chains.txt
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -21,9 +21,11 @@ set before [format "setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, TNS 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_case_analysis $test_controls
 global_route -start_incremental
-repair_design
+# Margins on the global routes: in top-01, extraction added up to 170 ps of slew on long nets
+# that passed here, and hold at FF fell from -5.6 to -17.4 ps.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 set_case_analysis 0 $test_controls

@@ -23,60 +23,51 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "cts: [llength $gates] clock gates, [llength $free] free registers, [llength $srams] SRAM clock pins"
 
-# Below each clock gate: leaves of at most 28 registers and pads of up to eight leaves. A gate
-# with several pads drives them through a buffer beside it, and hangs on a quadrant buffer
-# instead of a branch, so that its path keeps the same number of cells.
-set from_root {}
-set level3 {}
+# Leaves of at most 16 registers within 30 um. A clock gate is the driver of its leaf: a gate
+# with more registers than one leaf takes gets a copy for each further leaf, so that gated and
+# free registers pass the same number of cells. The gates are upsized to drive a whole leaf.
+# On the placed shard, leaves of 28 registers within 40 um gave a mean of 266 ps and arrivals
+# from 244 to 302 ps, since an ICGx4 takes 32 ps with 8 registers and 55 ps with 28; leaves of
+# 16 within 30 um gave 252 ps and 229 to 272 ps.
+set leaf_gate ICGx4_ASAP7_75t_L
+set leaves {}
+set copies 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  set pads [tree_below $sinks 28 8 ctsg]
-  if {[llength $pads] > 1} {
-    set driver [tree_buffer BUFx16f_ASAP7_75t_L $pads ctsg_driver]
-    tree_connect_input $driver $gated
-    tree_move $gate [list $driver]
-    lappend from_root $gate
-  } else {
-    tree_connect_input [lindex $pads 0] $gated
-    tree_move $gate $pads
-    lappend level3 $gate
+  set groups [tree_groups $sinks 16 30]
+  foreach group [lrange $groups 1 end] {
+    lappend leaves [tree_gate_copy $gate $leaf_gate $group ctsg_leaf]
+    incr copies
   }
+  $gate swapMaster [[ord::get_db] findMaster $leaf_gate]
+  tree_move $gate [lindex $groups 0]
+  [$gate findITerm CLK] disconnect
+  lappend leaves $gate
 }
-
-# Free registers get the same depth: a buffer stands in for the clock gate of each group of up
-# to 112 of them.
-foreach group [tree_groups $free 112] {
-  set pads [tree_below $group 28 8 ctsf]
-  lappend level3 [tree_buffer BUFx4_ASAP7_75t_L $pads ctsf_gate]
+foreach group [tree_groups $free 16 30] {
+  lappend leaves [tree_buffer BUFx8_ASAP7_75t_L $group ctsf_leaf]
 }
 
 # SRAM clock pins: a leaf beside each pin, so that the macro's large clock input sees a short
-# wire, and pads of up to four leaves along the macro row.
-set sram_leaves {}
+# wire.
 foreach pin $srams {
-  lappend sram_leaves [tree_buffer BUFx8_ASAP7_75t_L [list $pin] ctsm_leaf]
+  lappend leaves [tree_buffer BUFx8_ASAP7_75t_L [list $pin] ctsm_leaf]
 }
-set sram_pads {}
-foreach group [tree_groups $sram_leaves 4] {
-  lappend sram_pads [tree_buffer BUFx12f_ASAP7_75t_L $group ctsm_pad]
-}
-lappend level3 [tree_buffer BUFx12f_ASAP7_75t_L $sram_pads ctsm_gate]
 
-# Branches of up to six gates within 70 um, then four quadrant buffers over the branches and
-# the gates with several pads, and the root at their centroid. With the root driving every
-# branch directly, its wires to the far branches cost up to 120 ps.
+# Branches of up to 12 leaves within 60 um, four quadrant buffers over the branches, and the
+# root at their centroid. With the root driving every branch directly, its wires to the far
+# branches cost up to 120 ps.
 set branches {}
-foreach group [tree_groups $level3 6 70] {
+foreach group [tree_groups $leaves 12 60] {
   lappend branches [tree_buffer BUFx16f_ASAP7_75t_L $group cts_branch]
 }
-set second [concat $branches $from_root]
 set quadrants {}
-foreach group [tree_groups $second [expr {([llength $second] + 3) / 4}]] {
-  lappend quadrants [tree_buffer BUFx16f_ASAP7_75t_L $group cts_quadrant]
+foreach group [tree_groups $branches [expr {([llength $branches] + 3) / 4}]] {
+  lappend quadrants [tree_buffer BUFx24_ASAP7_75t_L $group cts_quadrant]
 }
 set root [tree_buffer BUFx24_ASAP7_75t_L $quadrants cts_root]
 tree_connect_input $root $clock_net
@@ -85,8 +76,21 @@ if {$left != 1} {
   puts "cts: error: core_clk still drives [expr {$left - 1}] pins besides the root"
   exit 1
 }
-puts "cts: [llength $branches] branches, [llength $from_root] gates on the quadrant buffers, $clock_tree_count buffers"
+puts "cts: [llength $leaves] leaves ($copies clock gate copies), [llength $branches] branches, $clock_tree_count cells added"
 
+# The port, root and quadrant nets are the longest: double spacing lowers their coupling. Double
+# width would halve their resistance too, but the kit's M2 to M6 take only rectangles (RECTONLY),
+# and the wide wires' joints to the vias left about 180 violations on M4 and M5 that detailed
+# routing did not clear.
+create_ndr -name clock_trunk -spacing *2
+foreach net [concat [list $clock_net] [lmap inst [concat [list $root] $quadrants] {[$inst findITerm Y] getNet}]] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Clock cells draw current on every edge: a site of space on either side spreads it over the
+# rails.
+set clock_cells [concat $leaves $branches $quadrants [list $root]]
+set_placement_padding -instances [lmap inst $clock_cells {$inst getName}] -left 1 -right 1
 detailed_placement
 check_placement
 
@@ -102,11 +106,11 @@ source $::env(PROJECT_ROOT)/flow/common/clock_latency.tcl
 # so that every leaf's mean lies within 20 ps of the latest leaves.
 sta::worst_slack_cmd max
 set leaf_means {}
-foreach inst [$block getInsts] {
-  if {![string match cts?_leaf_* [$inst getName]]} continue
+foreach inst $leaves {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
   set sum 0.0
   set count 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if {$pin eq "NULL" || $pin eq ""} continue
@@ -118,19 +122,47 @@ foreach inst [$block getInsts] {
   if {$count} { lappend leaf_means [list $inst [expr {$sum / $count}]] }
 }
 set means [lsort -real [lmap entry $leaf_means {lindex $entry 1}]]
+puts [format "cts: leaf means before balancing: least %.1f, median %.1f, 95th percentile %.1f, most %.1f ps" \
+  [lindex $means 0] [lindex $means [expr {[llength $means] / 2}]] \
+  [lindex $means [expr {int(0.95 * [llength $means])}]] [lindex $means end]]
 set target [expr {[lindex $means [expr {int(0.95 * [llength $means])}]] - 15.0}]
 set added 0
 foreach entry $leaf_means {
   lassign $entry leaf mean
   set steps [expr {int(($target - $mean) / 20.0 + 0.5)}]
   for {set step 0} {$step < $steps} {incr step} {
-    set input [[$leaf findITerm A] getNet]
+    set input [[tree_input $leaf] getNet]
     set delay [tree_buffer BUFx4_ASAP7_75t_L [list $leaf] ctsd_delay [tree_location $leaf]]
     tree_connect_input $delay $input
+    set_placement_padding -instances [$delay getName] -left 1 -right 1
     incr added
   }
 }
 puts [format "cts: %d delay buffers ahead of early leaves, target leaf mean %.1f ps" $added $target]
+
+# The chains now run leaf by leaf: each from the net behind its scan_in port buffer to its
+# scan_out port buffer, or to the port where it has none.
+source $::env(PROJECT_ROOT)/flow/common/scan_order.tcl
+proc port_buffer_of {bterm direction} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {$direction eq "input" && [$iterm isInputSignal] && [llength [$net getITerms]] == 1} {
+      return [[$inst findITerm Y] getNet]
+    }
+    if {$direction eq "output" && [$iterm isOutputSignal]} {
+      return [$inst findITerm A]
+    }
+  }
+  return [expr {$direction eq "input" ? $net : $bterm}]
+}
+set scan_ends {}
+for {set chain 0} {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  lappend scan_ends [list [port_buffer_of $scan_in input] [port_buffer_of $scan_out output]]
+}
+scan_reorder_by_leaf $scan_ends $::env(LEVEL_DIR)/scan_chains.txt
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -1,6 +1,8 @@
 # Global route on M2 to M6, antenna repair and timing repair with routed parasitics
 source $::env(PROJECT_ROOT)/flow/common/open_corners.tcl
 source $::env(PROJECT_ROOT)/flow/common/hold_margin.tcl
+source $::env(PROJECT_ROOT)/flow/common/ports.tcl
+set_max_fanout 32 [current_design]
 
 # The shard keeps M7 and above for the top. Clocks stay on M4 and up.
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -16,6 +18,8 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 15 -skip_pin_swap -max_passes 30
 repair_hold core_clk 10
+pad_macro_inputs 18
+buffer_bare_inputs
 
 # Repair moved and added cells: legalize them and route their nets again.
 global_route -start_incremental

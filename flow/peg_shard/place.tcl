@@ -2,7 +2,9 @@
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
 estimate_parasitics -placement
 
-# slew, capacitance and fanout
+# slew, capacitance and fanout. The fanout limit is the flow's own: the scan enable reached 107
+# pins on one buffer in shard-04, and its extracted slew was 440 ps against 320.
+set_max_fanout 32 [current_design]
 repair_design
 
 # Setup repair at placement stays short: a path that it cannot mend goes back to the RTL.

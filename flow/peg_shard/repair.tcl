@@ -1,7 +1,9 @@
 # Timing repair on the built tree: setup at SS, hold at FF
 source $::env(PROJECT_ROOT)/flow/common/open_corners.tcl
 source $::env(PROJECT_ROOT)/flow/common/hold_margin.tcl
+source $::env(PROJECT_ROOT)/flow/common/ports.tcl
 estimate_parasitics -placement
+set_max_fanout 32 [current_design]
 
 # Margins absorb the step from estimated to extracted parasitics, which cost 9 ps of setup
 # and two slew limits by 1 ps in the first routed run.
@@ -9,6 +11,8 @@ repair_design -slew_margin 5 -cap_margin 5
 
 repair_timing -setup -setup_margin 15 -skip_pin_swap -max_passes 50
 repair_hold core_clk 30
+pad_macro_inputs 15
+buffer_bare_inputs
 
 detailed_placement
 check_placement

@@ -39,6 +39,13 @@ write_spef $views/peg_shard_$corner.spef
 read_spef $views/peg_shard_$corner.spef
 
 write_timing_model -library_name peg_shard_$corner $::env(LEVEL_DIR)/peg_shard_$corner.lib
+# The published latency: the mean late arrival at the registers and SRAM clock pins, at SS,
+# extracted, from the core_clk pin without a driver. The same with the constraints' driving cell
+# on the pin, as sign-off measures it, goes beside it; the models are already written.
 if {$corner eq "slow"} {
+  source $::env(PROJECT_ROOT)/flow/common/clock_latency.tcl
+  report_clock_latency_summary core_clk $::env(LEVEL_DIR)/reports/published_latency.txt
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+  report_clock_latency_summary core_clk $::env(LEVEL_DIR)/reports/published_latency_driven.txt
   write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/peg_shard.lef
 }

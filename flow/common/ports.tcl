@@ -1,0 +1,21 @@
+# Every input port but the clock drives only buffers. Setup repair may remove that
+# buffer (shard-04: scan_in[23] met its flop directly), so a plain buffer is put back.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    # Unread inputs stay bare; an input that meets only buffers is done.
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_input \
+      -net_name port_input_net
+    incr added
+  }
+  puts "ports: $added input ports given a buffer again"
+}
