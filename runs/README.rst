@@ -58,6 +58,14 @@ placer's routing estimate, since nothing is routed yet.
      - 0
      - 0
      - 14,746
+   * - :doc:`shard-05`
+     - routed, signed off with misses
+     - +19.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 14,694
 
 All runs are of peg_shard. WNS and TNS are those of functional mode. Routed rows give sign-off's
 extracted figures (setup at SS, hold at FF), overflow from global routing and DRC from the router's
