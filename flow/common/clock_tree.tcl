@@ -118,3 +118,36 @@ proc tree_gate_copy {gate master_name loads prefix} {
   tree_move $inst $loads
   return $inst
 }
+
+# Moves a clock buffer that stands within clearance um of a macro out of that band, away from
+# the macro's nearest side. Rows end at a macro's halo, and so do the rails that feed them: in
+# shard-05 a quadrant buffer at a row end beside an SRAM drew the shard's worst IR drop (5.7 mV,
+# where the rest of the core stayed under 3.2 mV).
+proc tree_clear_macros {inst clearance} {
+  global block dbu
+  set margin [expr {int($clearance * $dbu)}]
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set mbox [$macro getBBox]
+    set x0 [expr {[$mbox xMin] - $margin}]
+    set x1 [expr {[$mbox xMax] + $margin}]
+    set y0 [expr {[$mbox yMin] - $margin}]
+    set y1 [expr {[$mbox yMax] + $margin}]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    # the shortest way out of the band that stays inside the core
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set moves {}
+    if {$x0 - $width >= [$core xMin]} { lappend moves [list [expr {[$box xMax] - $x0}] [expr {$x0 - $width}] [$box yMin]] }
+    if {$x1 + $width <= [$core xMax]} { lappend moves [list [expr {$x1 - [$box xMin]}] $x1 [$box yMin]] }
+    if {$y0 - $height >= [$core yMin]} { lappend moves [list [expr {[$box yMax] - $y0}] [$box xMin] [expr {$y0 - $height}]] }
+    if {$y1 + $height <= [$core yMax]} { lappend moves [list [expr {$y1 - [$box yMin]}] [$box xMin] $y1] }
+    if {![llength $moves]} continue
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    puts [format "cts: %s moved %.1f um clear of %s" [$inst getName] [expr {double($distance) / $dbu}] [$macro getName]]
+  }
+}

@@ -78,6 +78,12 @@ if {$left != 1} {
 }
 puts "cts: [llength $leaves] leaves ($copies clock gate copies), [llength $branches] branches, $clock_tree_count cells added"
 
+# The root, quadrant and branch buffers keep 5 um from the SRAMs, where the rows and their rails
+# end.
+foreach inst [concat $branches $quadrants [list $root]] {
+  tree_clear_macros $inst 5.0
+}
+
 # The port, root and quadrant nets are the longest: double spacing lowers their coupling. Double
 # width would halve their resistance too, but the kit's M2 to M6 take only rectangles (RECTONLY),
 # and the wide wires' joints to the vias left about 180 violations on M4 and M5 that detailed
