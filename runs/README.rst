@@ -66,6 +66,14 @@ placer's routing estimate, since nothing is routed yet.
      - 0
      - 0
      - 14,694
+   * - :doc:`shard-06`
+     - routed, signed off with misses
+     - +21.9
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 14,709
 
 All runs are of peg_shard. WNS and TNS are those of functional mode. Routed rows give sign-off's
 extracted figures (setup at SS, hold at FF), overflow from global routing and DRC from the router's

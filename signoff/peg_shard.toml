@@ -8,11 +8,15 @@ design = "designs/peg_shard.json"
 [[macro]]
 name = "fakeram_256x128"
 
+# the build folder of the shard (make's SHARD)
+[vars]
+shard_dir = "build/peg_shard"
+
 # layout and netlists
 [files]
-synth = "build/peg_shard/1_synth.v"
-odb = "build/peg_shard/6_final.odb"
-gds = "build/peg_shard/6_final.gds"
+synth = "$shard_dir/1_synth.v"
+odb = "$shard_dir/6_final.odb"
+gds = "$shard_dir/6_final.gds"
 
 # modes
 [[mode]]
