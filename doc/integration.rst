@@ -62,9 +62,10 @@ Each shard publishes one clock latency, the mean arrival at its registers and SR
 from its ``core_clk`` pin. The design value is about 220 ps and at most 240 ps. Flat timing must
 match it within 20 ps at all eight placements. The port registers of the block are clocked within
 the span of the shard sinks, planned at about 320 + 220 = 540 ps after the PLL pin. The chip should
-balance its feed handlers, gateway and cross consumer against that arrival. In the first routed
-layout the shard publishes 290 ps and the top's registers sit between 607 and 702 ps, so the
-figures below still miss their limits.
+balance its feed handlers, gateway and cross consumer against that arrival. The shard of run shard-06
+publishes 218 ps (mean late arrival at SS, extracted, with no driver on the pin; 252.6 ps with a
+BUFx4 driving it). In the last routed top (run top-01, on a shard that published 290 ps) the top's
+registers sat between 607 and 702 ps, so the figures below still miss their limits.
 
 Reset
 -----
@@ -158,7 +159,7 @@ over the die.
 
 The static drop limit is 3% per rail from the bumps. Inside the block it is shared as 0.5% in each
 shard and 2.5% in the top. The analysis counts each SRAM at 2.0 mW or more at full load, so the 56
-SRAMs draw at least 112 mW. In the testbench's sustained workload each shard draws 24.1 mW, and
+SRAMs draw at least 112 mW. In the testbench's sustained workload each shard draws 25.2 mW (run shard-06), and
 the first routed top passes its IR analysis with these bumps.
 
 Figures
@@ -183,8 +184,8 @@ Figures
      - 752.5 ps, against a 590 ps limit
      - Flat timing at SS, runs top-01 and shard-04
    * - Published shard latency
-     - 290 ps, against at most 240 ps
-     - Run shard-04, extracted, at SS with the late derate
+     - 218 ps, against about 220 ps and at most 240 ps
+     - Run shard-06, extracted, at SS with the late derate, no driver on the pin
    * - Skew
      - 147.9 ps, against a 100 ps limit
      - Flat timing at SS
@@ -192,8 +193,8 @@ Figures
      - 2.29 mW or more each from the typical-only Liberty
      - Estimate
    * - Shard power
-     - 24.1 mW in the workload, 16.2 mW of it in the SRAMs
-     - Sign-off of run shard-04
+     - 25.2 mW in the workload, 16.2 mW of it in the SRAMs
+     - Sign-off of run shard-06
    * - Chain count and length
      - 240 chains: 48 of at most 224 flops in the top, 24 of at most 221 in each shard
      - Stitched layouts

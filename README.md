@@ -14,27 +14,27 @@ Timing targets hold at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF, in f
 
 | Target | Limit | Measured |
 | --- | --- | --- |
-| core_clk | 800 MHz | setup +35.0 ps in the shard (run shard-04, sign-off, SS, extracted); top on its own with shard views +62.0 ps; flat across both levels -151.8 ps on a chain-end input (scan_in[202] to shard 6), see the flat timing excerpt of run top-01 |
-| Scan shift | 100 MHz from a south-edge pin | shift mode setup +5.6 ns in the shard (sign-off); flat +1,347.7 ps at SS |
-| Scan chains | full scan, at most 300 flops per chain | shard 24 chains of at most 221 flops, top 48 of at most 224; all 240 chains shift a pattern through on the routed netlists (scan shift simulation) |
-| Clock gating | used | 62 gates in the shard, 79 in the top |
+| core_clk | 800 MHz | setup +21.9 ps in the shard (run shard-06, sign-off, SS, extracted); top on its own with shard views +62.0 ps; flat across both levels -151.8 ps on a chain-end input (scan_in[202] to shard 6), see the flat timing excerpt of run top-01 |
+| Scan shift | 100 MHz from a south-edge pin | shift mode setup +5.6 ns in the shard (sign-off, run shard-06); flat +1,347.7 ps at SS (runs top-01, shard-04) |
+| Scan chains | full scan, at most 300 flops per chain | shard 24 chains of at most 221 flops, top 48 of at most 224; all 240 chains shift a pattern through on the routed netlists of runs top-01 and shard-04, and shard-06's 24 chains, reordered by clock leaf, on its own (scan shift simulation) |
+| Clock gating | used | 62 gates in the shard's netlist, copied by its clock tree into 443 leaf gates; 79 in the top |
 | Setup uncertainty | 40 ps | in every SDC and judged by sign-off |
 | Hold uncertainty | 8 ps | in every SDC and judged by sign-off |
 | Quote, order and cross budgets | 500, 680 and 560 ps | in the top's SDC and judged by sign-off |
 | Quote at pin to cross at pin, no contention (`quote_to_cross_cycles`) | at most 19 cycles | 18 cycles in every row at both parities (bench, RTL and gate level) |
 | Same-symbol event spacing (`same_symbol_spacing_cycles`) | at most 4 cycles | 2 cycles (bench) |
 | Sustained throughput (`events_per_kcycle`) | at least 3,990 events per 1,000 cycles | 3,994 (bench) |
-| Skew over all core_clk flops and SRAM clock pins, flat | 100 ps | 147.9 ps at SS: missed |
-| Insertion delay from the PLL pin | at most 590 ps | 752.5 ps at SS: missed |
+| Skew over all core_clk flops and SRAM clock pins, flat | 100 ps | 147.9 ps at SS: missed (runs top-01 and shard-04; not measured on the later shards) |
+| Insertion delay from the PLL pin | at most 590 ps | 752.5 ps at SS: missed (runs top-01 and shard-04) |
 | Shard clock pins from the PLL pin | at most 320 ps, within 10 ps | 335.8 to 359.4 ps: missed (run top-01, final stage report) |
-| Published shard latency | about 220 ps, at most 240 ps | 290 ps: missed (run shard-04) |
-| Flat timing against the published latency, all eight placements | within 20 ps | 317.2 to 331.5 ps against 290 ps: missed |
-| Hold at every shard boundary | 15 ps at FF, flat | 3.7 ps into shard 0 and 11.9 ps into shard 1 at FF: missed; the other six pass |
-| Hold buffers | under 10% of cell area | shard 7.20%, top and 8 shards 7.92%, the top's own cells 11.65% |
-| SLVT cells | at most 28% of cells | shard 12.30%, top and 8 shards 11.55% |
-| Shard utilization | 53% | 52.9% at the outline, 54.65% routed |
-| SRAM power | 2.0 mW or more each | at least 2.289 mW (typical-only SRAM view, an estimate) |
-| Static IR drop per rail, with 2.0 mW per SRAM | 3% at the bumps, 0.5% in a shard | top passes with the plan's bumps; shard 0.678% on VSS: missed |
+| Published shard latency | about 220 ps, at most 240 ps | 218.1 ps (run shard-06, extracted, SS, no driver on the pin); 252.6 ps with the constraints' BUFx4 driving the pin |
+| Flat timing against the published latency, all eight placements | within 20 ps | 317.2 to 331.5 ps against 290 ps: missed (runs top-01 and shard-04) |
+| Hold at every shard boundary | 15 ps at FF, flat | 3.7 ps into shard 0 and 11.9 ps into shard 1 at FF: missed; the other six pass (runs top-01 and shard-04) |
+| Hold buffers | under 10% of cell area | shard 3.63% (run shard-06); top and 8 shards 7.92%, the top's own cells 11.65% (run top-01); 5.6% of the top's own cells after repair in run top-02, not routed |
+| SLVT cells | at most 28% of cells | shard 13.29% (run shard-06), top and 8 shards 11.55% (run top-01) |
+| Shard utilization | 53% | 52.9% at the outline, 54.51% routed (run shard-06) |
+| SRAM power | 2.0 mW or more each | at least 2.290 mW (typical-only SRAM view, an estimate) |
+| Static IR drop per rail, with 2.0 mW per SRAM | 3% at the bumps, 0.5% in a shard | top passes with the plan's bumps (run top-01); shard 0.765% on VDD: missed (run shard-06) |
 
 Figures marked flat come from `make flat-timing` on the sign-off runs' netlists and SPEF. Paths that touch the SRAM rest on its typical-only view and are estimates.
 
@@ -75,8 +75,8 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS (runs shard-04 and top-01), and `signoff` has run in full on each. The shard's verdict is SIGNOFF OPEN: its three misses (hold by 3.3 ps, scan-enable slew, IR drop of 0.68% against 0.5%) stand in signoff/pending. The top's first full run gave SIGNOFF FAIL. Its structure, crossing, routing and LVS failures were mended, and a second full run with `--record` on the mended GDS passed them and DRC; its figures are in runs/signoff.csv. The misses and fixes are in the run record top-01, and those left (slack and electrical, and levels while the shard is open) stand in signoff/pending. The project's own checks pass for the scan shift simulation at both levels, the four-state reset simulation and the shard's targets, and miss for the top's hold cell share and for flat timing.
+The design is not signed off. The shard of run shard-06 is routed to GDS and its views are written; `signoff` passes 25 checks on it, among them slack, electrical, equivalence, LVS and DRC, and leaves one item open: static IR drop of 0.765% against 0.5%, at a quadrant clock buffer in the channel between two SRAMs. The top was last routed and signed off in run top-01, on shard-04's views: its full run with `--record` passed 25 checks including DRC and LVS, with slack and electrical open (signoff/pending). Run top-02, on shard-05's views with the new trunk, chain order and repair margins, reached global routing (setup +97.3 ps, hold +9.6 ps, hold cells 5.6% of its own area) and was not routed in this pass. The project's own checks pass for the scan shift simulation at both levels, the four-state reset simulation and the shard's targets, and miss, on top-01, for the top's hold cell share and for flat timing.
 
-The largest open item is the clock: the shard publishes 290 ps against the planned 240 ps, the top's trunk reaches the shard pins at 336 to 359 ps against 320 ps, so the latest sink sits at 752 ps against the 590 ps insertion limit, and flat skew is 148 ps against 100 ps. Hold at FF is repaired on estimated parasitics at both levels, and misses by a few picoseconds once extracted; an ECO stage on the routed database, which would repair on extracted parasitics, is not working yet.
+The largest open item is still the clock at the top. The shard now publishes 218 ps (plan: about 220, at most 240), but the top's trunk reached the shard pins at 336 to 359 ps in top-01 against 320 ps, and top-02's trunk reads about 10 ps later than top-01's at the tree stage; the latest sink of top-01 sat at 752 ps against the 590 ps insertion limit, and flat skew was 148 ps against 100 ps. Flat timing has not run on the new shard. Hold at FF is repaired on estimated parasitics; an ECO stage on the routed database is not in the flow.
 
 `signoff` is used as installed, and no item is open because of the command itself.
