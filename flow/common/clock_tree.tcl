@@ -151,3 +151,57 @@ proc tree_clear_macros {inst clearance} {
     puts [format "cts: %s moved %.1f um clear of %s" [$inst getName] [expr {double($distance) / $dbu}] [$macro getName]]
   }
 }
+
+# Moves a clock buffer to the nearest place that stands clearance um clear of every macro, for
+# the root and quadrant buffers, whose current is the largest. The channels between the SRAMs
+# are 8 um wide, so no spot in them is 5 um clear of both sides: in shard-06 the quadrant that
+# tree_clear_macros moved out of one SRAM's band landed in its neighbour's, and drew the shard's
+# worst IR drop (5.4 mV, where cells below the SRAMs stayed under 1.7 mV). The nearest clear
+# place of a box among rectangular bands lies on the bands' edges, so the candidates are the
+# crossings of those edges with each other and with the buffer's own row and column.
+proc tree_clear_all {inst clearance} {
+  global block dbu
+  set margin [expr {int($clearance * $dbu)}]
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set x_start [$box xMin]
+  set y_start [$box yMin]
+  set bands {}
+  set xs [list $x_start]
+  set ys [list $y_start]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set mbox [$macro getBBox]
+    set band [list [expr {[$mbox xMin] - $margin}] [expr {[$mbox yMin] - $margin}] \
+                   [expr {[$mbox xMax] + $margin}] [expr {[$mbox yMax] + $margin}]]
+    lappend bands $band
+    lassign $band x0 y0 x1 y1
+    lappend xs [expr {$x0 - $width}] $x1
+    lappend ys [expr {$y0 - $height}] $y1
+  }
+  set best ""
+  foreach x $xs {
+    if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
+    foreach y $ys {
+      if {$y < [$core yMin] || $y + $height > [$core yMax]} continue
+      set clear 1
+      foreach band $bands {
+        lassign $band x0 y0 x1 y1
+        if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} { set clear 0; break }
+      }
+      if {!$clear} continue
+      set distance [expr {abs($x - $x_start) + abs($y - $y_start)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
+    }
+  }
+  if {$best eq ""} {
+    puts "cts: error: no place [format %.1f $clearance] um clear of every macro for [$inst getName]"
+    exit 1
+  }
+  lassign $best distance x y
+  if {$distance == 0} return
+  $inst setLocation $x $y
+  puts [format "cts: %s moved %.1f um clear of every macro" [$inst getName] [expr {double($distance) / $dbu}]]
+}

@@ -92,11 +92,27 @@ set trunk_start 2.0
 # after the north arm at FF on the global routes.
 set trunk_x [expr {$spine_x - 6.0}]
 set arm_x [expr {$spine_x + 6.0}]
-set steps [expr {int(ceil(($centre_y - $trunk_start + abs($mux_x - $trunk_x)) / 80.0))}]
-set step [expr {($centre_y - $trunk_start) / $steps}]
+# The buffers stand at equal lengths along the trunk's path, first east to west along the south
+# edge and then up the spine: in top-02 the first segment took the whole 41 um from the mux to the
+# trunk's column on top of a full step (105 um, 44 ps against 30 for the others). The trunk routes
+# on M6 and M7 (global_route.tcl), whose resistance is 40% under M5's, so a step may reach 100 um
+# for the wire delay that 70 um had on M5.
+set trunk_step 100.0
+set across [expr {abs($mux_x - $trunk_x)}]
+set path [expr {$across + $centre_y - $trunk_start}]
+set steps [expr {int(ceil($path / $trunk_step))}]
+set step [expr {$path / $steps}]
 set net [clock_buffer clock_trunk_0 $trunk_buffer $mux_x $trunk_start $clock_net]
 for {set index 1} {$index <= $steps} {incr index} {
-  set net [clock_buffer clock_trunk_$index $trunk_buffer $trunk_x [expr {$trunk_start + $index * $step}] $net]
+  set along [expr {$index * $step}]
+  if {$along <= $across} {
+    set x [expr {$mux_x + ($trunk_x - $mux_x) * $along / $across}]
+    set y $trunk_start
+  } else {
+    set x $trunk_x
+    set y [expr {$trunk_start + $along - $across}]
+  }
+  set net [clock_buffer clock_trunk_$index $trunk_buffer $x $y $net]
 }
 set centre $net
 
@@ -106,7 +122,8 @@ set arm_south [clock_buffer clock_arm_south $trunk_buffer $arm_x [expr {($centre
 set arm_north [clock_buffer clock_arm_north $trunk_buffer $arm_x [expr {($centre_y + $north_y) / 2}] $centre]
 set split_south [clock_buffer clock_split_south $trunk_buffer $arm_x $south_y $arm_south]
 set split_north [clock_buffer clock_split_north $trunk_buffer $arm_x $north_y $arm_north]
-set tap_buffer BUFx16f_ASAP7_75t_SL
+# Each tap drives two shard pins of 15 fF each at the end of 40 um, and the row's roots.
+set tap_buffer BUFx24_ASAP7_75t_SL
 for {set row 0} {$row < 4} {incr row} {
   set split [expr {$row < 2 ? $split_south : $split_north}]
   set tap($row) [clock_buffer clock_tap_$row $tap_buffer $spine_x $tap_y($row) $split]

@@ -7,9 +7,17 @@ set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports
 
 # Signals route on M2 to M7 and leave M1 to the cell pins; M8 and M9 carry only the grid. The
-# clock stays on M4 and up.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# router gives the clock's layer range only to clock nets that drive no register, which are here
+# the trunk, the H, the delay chains and the tree builder's upper nets: they take M6 and M7, whose
+# resistance is 40% under M5's. On the same placement (run top-02) that took the shard pins'
+# arrival at SS from 378-400 ps to 328-348 ps on the global routes.
+# The taps' nets reach the shard clock pins, which count as register pins, so they keep the signal
+# range; in top-02 each tap's wire to one shard ran on M2 and to the other on M4 (14 ps apart at SS).
+# Closing M2, or M2 and M4, in a band along the taps (tried on the same placement) made the router
+# go round the band on M2 and M3, so the taps' layers are left to the router.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # timing on the global routes, then one round of repair on them

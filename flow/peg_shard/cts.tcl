@@ -79,9 +79,15 @@ if {$left != 1} {
 puts "cts: [llength $leaves] leaves ($copies clock gate copies), [llength $branches] branches, $clock_tree_count cells added"
 
 # The root, quadrant and branch buffers keep 5 um from the SRAMs, where the rows and their rails
-# end.
-foreach inst [concat $branches $quadrants [list $root]] {
+# end. The branches only leave the band of the SRAM that they stand nearest to, since those in
+# the channels serve leaves there; the root and the quadrants leave the channels altogether (the
+# channels' short rails gave them 3.3 to 5.4 mV of drop in shard-06, against 1.6 mV below the
+# SRAMs).
+foreach inst $branches {
   tree_clear_macros $inst 5.0
+}
+foreach inst [concat $quadrants [list $root]] {
+  tree_clear_all $inst 5.0
 }
 
 # The port, root and quadrant nets are the longest: double spacing lowers their coupling. Double
