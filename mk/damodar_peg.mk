@@ -23,9 +23,9 @@ SHARD_GDS ?= $(SHARD)/6_final.gds
 TOP_NETLIST ?= $(TOP)/1_synth.v
 TOP_PLACE_DENSITY ?= 0.55
 # The shard's published latency: the mean late arrival at its registers and SRAM clock pins from
-# its core_clk pin at SS, extracted, without a driving cell (run shard-06; the views stage writes
+# its core_clk pin at SS, extracted, without a driving cell (run shard-07; the views stage writes
 # it to reports/published_latency.txt in the shard's build folder).
-SHARD_LATENCY ?= 218
+SHARD_LATENCY ?= 235
 
 TOP_ORFS := $(TOP_PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP)/orfs \

@@ -74,6 +74,14 @@ placer's routing estimate, since nothing is routed yet.
      - 0
      - 0
      - 14,709
+   * - :doc:`shard-07`
+     - routed, signed off with misses
+     - +3.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 14,833
 
 All runs are of peg_shard. WNS and TNS are those of functional mode. Routed rows give sign-off's
 extracted figures (setup at SS, hold at FF), overflow from global routing and DRC from the router's
