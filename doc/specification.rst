@@ -310,9 +310,10 @@ odd parity would wait a cycle and take 19, which leaves no margin against the sp
 cycles. To avoid this, a shard with no event in flight issues on the next edge whatever its
 parity, and its read and write slots follow that event (case R7).
 
-A scrub visit in flight counts as an event. The scrub walks idle slots early in every round, and
-a quote that reaches issue during that walk follows the scrub's parity, so it can take 19 cycles.
-Events always take a slot ahead of an idle-slot visit, so the wait is never more than one cycle.
+The scrub walks idle slots early in every round, and such a visit never delays an event. An event
+that reaches issue while an idle-slot visit is in its read or capture slot cancels the visit and
+takes the slot, so a quote keeps its 18 cycles during the walk. A forced visit is not cancelled
+and counts as an event in flight.
 
 Memories
 --------
