@@ -53,3 +53,35 @@ check allows up to 58%, the ceiling of the floorplan check.
 
 CI runs the reset simulation, the scan simulation of the stitched shard and every bad case.
 The checks on routed databases and flat timing run with the full sign-off (``make signoff``).
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant draw at the top leaves four survivors that the testbench does not catch. We
+read each one against the RTL and the mutated netlist and found no output that it can change. This
+is an argument from reading, not a proof, and the draw is left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - ``rtl/config_decode.sv`` line 37, the return link's reset held off in the logic of
+       ``tick_pulse``
+     - The pulse can rise for one cycle at the start of a reset. Its one reader, the first spine
+       stage, is held by the same internal reset for at least 17 edges in functional mode, so
+       the pulse is cleared there. Only with ``test_mode`` high and a reset of exactly one scan
+       clock edge on the tick reload could it pass.
+   * - ``rtl/capture_stage.sv`` line 151, ``read_killed`` held low in the capture load
+     - The capture registers also load in the cycle where an idle-slot visit is cancelled. The
+       cancelling event's own capture overwrites them one edge later, and a configuration event
+       reads nothing from them before the next load.
+   * - ``rtl/event_merger.sv`` line 197, bit 1 of the stamp scan's row count inverted
+     - The scan visits its four rows in another order, still each row every four cycles. That
+       moves, inside a four-cycle window, the rewrite of a stamp 32,768 ticks old, and such a
+       quote is already stale under any limit and stored without its valid bit.
+   * - ``rtl/issue_control.sv`` line 149, ``issued_info[17]`` inverted
+     - The register's hold path feeds back the inverted output, so the stored bit flips on every
+       cycle without an issue. The capture stage reads it two edges after the issue, when it is
+       right again, and the one case with an issue on the next edge is a cancelled idle-slot
+       visit, which is not captured.

@@ -90,6 +90,12 @@ global-route-damodar_peg: cts-damodar_peg
 route-damodar_peg: global-route-damodar_peg
 	@$(call top_stage,5_2_route,$(TOP)/5_1_global_route.odb,route,)
 
+# Slew, capacitance and hold repair on the extracted routes, then routing again. It does not feed
+# the final stage yet, since it has not been run to the end.
+.PHONY: eco-damodar_peg
+eco-damodar_peg: route-damodar_peg
+	@$(call top_corner_stage,5_3_eco,$(TOP)/5_2_route.odb,eco,)
+
 # Fill, the final database, its GDS merged with the shard's, the picture and the stage report
 .PHONY: final-damodar_peg
 final-damodar_peg: route-damodar_peg

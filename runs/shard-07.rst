@@ -86,8 +86,8 @@ cell), which is not written yet. It changes the shard's views, so the top would 
 
 The other 25 checks passed, among them DRC, LVS, equivalence, slack in every mode, coverage
 (100% lines and branches) and mutants (28 of 30 caught in the full draw, 19 of 20 in control
-logic). The three survivors, in the stale-quote margin, a midpoint comparison and the scrub's
-reset of ``slot_killable``, are left to better tests. The project's checks on the routed database: hold cells 4.97%,
+logic). A second sign-off of the same GDS, with the new tests and the IR row gone, gave SIGNOFF
+OPEN on electrical alone, with mutants 30 of 30 and 20 of 20. The project's checks on the routed database: hold cells 4.97%,
 SLVT 12.67% of cells, utilization 54.97%, least SRAM power 2.290 mW, and the scan shift
 simulation shifts a pattern through all 24 chains.
 

@@ -58,14 +58,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts $summary "cells $cells, with $fill fill, decap and tap cells besides"
-set drc_count 0
+# the router's own count
 set drc_report $reports/5_2_route_drc.rpt
 if {[file exists $drc_report]} {
   set handle [open $drc_report]
   set drc_count [regexp -all -line {^violation type} [read $handle]]
   close $handle
+  puts $summary "detailed routing left $drc_count violations"
+} else {
+  puts $summary "detailed routing: no report at $drc_report, violations not counted"
 }
-puts $summary "detailed routing left $drc_count violations"
 close $summary
 puts [exec cat $reports/6_final.txt]
 source $::env(TOP_FLOW)/clock_report.tcl
