@@ -4,7 +4,7 @@ Damodar-PEG is the peg repricer of a dark-pool matching chip, which forms the na
 
 ![Routed layout of Damodar-PEG](runs/damodar_peg_routed.png)
 
-The picture shows the routed top of run top-01, with the eight shards as blocks, made by the final stage of `make final-damodar_peg`.
+The picture shows the routed top of run top-03, with the eight shards as blocks, made by the final stage of `make final-damodar_peg`.
 
 The folder doc/ holds the specification, the interface, the design review, the integration notes and the project's own checks. The folder runs/ holds the run records.
 
@@ -75,8 +75,6 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 
 ## Status
 
-The design is not signed off. The shard of run shard-06 is routed to GDS and its views are written; `signoff` passes 25 checks on it, among them slack, electrical, equivalence, LVS and DRC, and leaves one item open: static IR drop of 0.765% against 0.5%, at a quadrant clock buffer in the channel between two SRAMs. The top was last routed and signed off in run top-01, on shard-04's views: its full run with `--record` passed 25 checks including DRC and LVS, with slack and electrical open (signoff/pending). Run top-02, on shard-05's views with the new trunk, chain order and repair margins, reached global routing (setup +97.3 ps, hold +9.6 ps, hold cells 5.6% of its own area) and was not routed in this pass. The project's own checks pass for the scan shift simulation at both levels, the four-state reset simulation and the shard's targets, and miss, on top-01, for the top's hold cell share and for flat timing.
-
-The largest open item is still the clock at the top. The shard now publishes 218 ps (plan: about 220, at most 240), but the top's trunk reached the shard pins at 336 to 359 ps in top-01 against 320 ps, and top-02's trunk reads about 10 ps later than top-01's at the tree stage; the latest sink of top-01 sat at 752 ps against the 590 ps insertion limit, and flat skew was 148 ps against 100 ps. Flat timing has not run on the new shard. Hold at FF is repaired on estimated parasitics; an ECO stage on the routed database is not in the flow.
+The design is not signed off. Run shard-07 is routed to GDS with its views; `signoff` gives SIGNOFF OPEN on one item, one net over the slew limit (two pins at 340 and 343 ps against 320). Its static drop is now 0.42% on VDD and 0.50% on VSS, and it publishes 235 ps. Run top-03, on shard-07's views, is routed to GDS and passed 26 sign-off checks including DRC and LVS; slew (81 pins), one hold endpoint (-0.14 ps at FF) and levels are open. The shard pins see the clock at 286 to 293 ps, and flat timing meets insertion (588.2 ps) and skew (85.9 ps) but misses chain-end setup into shard 6 (-126.9 ps), boundary hold into shard 0 and the placement latencies (259 to 271 ps against 235). Run records and figures are in runs/ (shard-07, top-03); the figures in the Targets table above predate them where they name earlier runs. An ECO stage on the routed top (`make eco-damodar_peg`) is written but has not been run to the end.
 
 `signoff` is used as installed, and no item is open because of the command itself.
