@@ -17,8 +17,12 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Input transitions that the top guarantees at the shard's pins, the limits in the shard's timing
+# views. The published clock latency is characterized at the clock pin's figure.
+set_input_transition 60 [get_ports core_clk]
+set_input_transition 100 [all_inputs -no_clocks]
+
+# loads
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock at the shard's registers, which the shard publishes

@@ -23,9 +23,12 @@ SHARD_GDS ?= $(SHARD)/6_final.gds
 TOP_NETLIST ?= $(TOP)/1_synth.v
 TOP_PLACE_DENSITY ?= 0.55
 # The shard's published latency: the mean late arrival at its registers and SRAM clock pins from
-# its core_clk pin at SS, extracted, without a driving cell (run shard-07; the views stage writes
-# it to reports/published_latency.txt in the shard's build folder).
-SHARD_LATENCY ?= 235
+# its core_clk pin at SS, extracted, at the pin's stated transition, and the arrival at the pin's own
+# loads. The shard's views stage writes both to reports/published_latency.txt in its build folder,
+# which is read when make starts; without it the figures of run shard-07 stand in.
+SHARD_LATENCY_REPORT := $(SHARD)/reports/published_latency.txt
+SHARD_LATENCY ?= $(or $(shell sed -n 's/^late clock arrival .*: mean \([0-9.]*\) ps.*/\1/p' $(SHARD_LATENCY_REPORT) 2>/dev/null),235)
+SHARD_ENTRY ?= $(or $(shell sed -n "s/^arrival at the clock pin's loads: \([0-9.]*\) ps/\1/p" $(SHARD_LATENCY_REPORT) 2>/dev/null),0)
 
 TOP_ORFS := $(TOP_PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP)/orfs \

@@ -73,7 +73,7 @@ test-targets:
 	grep -q '^u_shard_5 latency.* FAIL$$' $(TARGETS)/tests/flat_bad.log
 	test "$$(grep -c 'FAIL$$' $(TARGETS)/tests/flat_bad.log)" -eq 6
 	if FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	  FLAT_SHARD_NETLIST=$(FLAT_SHARD_NETLIST) FLAT_PUBLISHED_LATENCY=220 FLAT_OUTPUT=$(TARGETS)/tests/flat_no_spef \
+	  FLAT_SHARD_NETLIST=$(FLAT_SHARD_NETLIST) FLAT_PUBLISHED_LATENCY=220 FLAT_SHARD_ENTRY=1.0 FLAT_OUTPUT=$(TARGETS)/tests/flat_no_spef \
 	  $(TARGETS_STA) scripts/flat_timing.tcl > $(TARGETS)/tests/flat_no_spef.log 2>&1; then \
 	  echo "flat_timing ran without parasitics"; exit 1; fi
 	grep 'not set: FLAT_TOP_SPEF FLAT_SHARD_SPEF' $(TARGETS)/tests/flat_no_spef.log
@@ -91,6 +91,7 @@ FLAT_TOP_SPEF_fast ?= $(SIGNOFF_OUT_TOP)/parasitics/$(FLAT_FAST_CORNER).spef
 FLAT_SHARD_SPEF_slow ?= $(SIGNOFF_OUT_SHARD)/parasitics/$(FLAT_SLOW_CORNER).spef
 FLAT_SHARD_SPEF_fast ?= $(SIGNOFF_OUT_SHARD)/parasitics/$(FLAT_FAST_CORNER).spef
 FLAT_PUBLISHED_LATENCY ?= $(SHARD_LATENCY)
+FLAT_SHARD_ENTRY ?= $(SHARD_ENTRY)
 FLAT_OUTPUT ?= $(TARGETS)/flat
 
 # One sta session for each mode and corner, as sign-off times them. FLAT_NO_SPEF=1 runs them
@@ -106,7 +107,7 @@ flat-timing:
 	  for mode in func shift capture; do \
 	    echo "flat timing: $$mode at $$corner"; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SHARD_NETLIST=$(FLAT_SHARD_NETLIST) \
-	      FLAT_TOP_SPEF=$$top_spef FLAT_SHARD_SPEF=$$shard_spef FLAT_PUBLISHED_LATENCY=$(FLAT_PUBLISHED_LATENCY) \
+	      FLAT_TOP_SPEF=$$top_spef FLAT_SHARD_SPEF=$$shard_spef FLAT_PUBLISHED_LATENCY=$(FLAT_PUBLISHED_LATENCY) FLAT_SHARD_ENTRY=$(FLAT_SHARD_ENTRY) \
 	      FLAT_OUTPUT=$(FLAT_OUTPUT) FLAT_NO_SPEF=$(FLAT_NO_SPEF) \
 	      $(TARGETS_STA) scripts/flat_timing.tcl > $(FLAT_OUTPUT)/$${mode}_$$corner.log 2>&1 \
 	      || { status=1; grep -E 'flat_timing: (FAIL|ESTIMATE)|^Error' $(FLAT_OUTPUT)/$${mode}_$$corner.log; }; \

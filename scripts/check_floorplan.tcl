@@ -29,14 +29,20 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# utilization
-set sized [odb::dbDoubleProperty_find $block sized_utilization]
-if {$sized eq "NULL"} {
-  fail "the database does not record the utilization that sized its outline"
-} elseif {abs([$sized getValue] - $utilization) > $utilization_tolerance} {
-  fail [format "outline sized for %.1f%% utilization, target %.1f%%" [expr {100 * [$sized getValue]}] [expr {100 * $utilization}]]
+# frozen outline, and the utilization that the netlist gives inside it
+set frozen_die {183.222 151.200}
+if {abs([um [$die dx]] - [lindex $frozen_die 0]) > 0.001 || abs([um [$die dy]] - [lindex $frozen_die 1]) > 0.001} {
+  fail [format "die %.3f x %.3f um, the frozen outline is %.3f x %.3f um" [um [$die dx]] [um [$die dy]] {*}$frozen_die]
 } else {
-  pass [format "outline sized for %.2f%% utilization" [expr {100 * [$sized getValue]}]]
+  pass [format "die %.3f x %.3f um, the frozen outline" {*}$frozen_die]
+}
+set netlist [odb::dbDoubleProperty_find $block netlist_utilization]
+if {$netlist eq "NULL"} {
+  fail "the database does not record the utilization that its netlist gives in the frozen outline"
+} elseif {[$netlist getValue] > $utilization + $utilization_tolerance} {
+  fail [format "netlist utilization %.1f%% in the frozen outline, over %.1f%%" [expr {100 * [$netlist getValue]}] [expr {100 * $utilization}]]
+} else {
+  pass [format "netlist utilization %.2f%% in the frozen outline" [expr {100 * [$netlist getValue]}]]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {

@@ -7,7 +7,7 @@ proc stop {message} {
 
 # inputs
 set missing {}
-foreach name {FLOW_HOME FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_SHARD_NETLIST FLAT_PUBLISHED_LATENCY FLAT_OUTPUT} {
+foreach name {FLOW_HOME FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_SHARD_NETLIST FLAT_PUBLISHED_LATENCY FLAT_SHARD_ENTRY FLAT_OUTPUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { lappend missing $name }
 }
 set estimate [expr {[info exists ::env(FLAT_NO_SPEF)] && $::env(FLAT_NO_SPEF) eq "1"}]
@@ -183,18 +183,20 @@ if {$mode eq "func"} {
   }
 
   # Each placement's latency runs from the shard's clock pin to the mean late arrival at the
-  # shard's own sinks. The pin has no timing node in a flat netlist, so the arrival at the output
-  # of the top cell that drives it stands for it. That counts the top's short wire to the pin into
-  # the shard, where the shard's own measure counts the delay of its input drive cell instead.
+  # shard's own sinks, as the shard publishes it. The pin has no timing node in a flat netlist, so
+  # the arrival at the pin's loads inside the shard, less the shard's own delay from its pin to
+  # them (FLAT_SHARD_ENTRY, from the shard's published figures), stands for it. The transition at
+  # those loads is reported beside it, against the one at which the latency was published.
   foreach shard $shards {
     set entry ""
-    set net [get_nets -of_objects [get_pins $shard/core_clk]]
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set transition 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $shard/core_clk] -filter "direction == input"] {
       if {[get_property $pin is_hierarchical]} continue
-      set arrivals [dict values [::clock_arrival::edges [lindex [$pin vertices] end] rise max]]
+      set arrivals [dict values [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]]
       if {![llength $arrivals]} continue
       set arrival [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]]
       if {$entry eq "" || $arrival < $entry} { set entry $arrival }
+      set transition [expr {max($transition, [get_property $pin slew_max_rise])}]
     }
     set sum 0.0
     set count 0
@@ -208,8 +210,10 @@ if {$mode eq "func"} {
       result latency_$shard none
       continue
     }
-    result pin_arrival_$shard [format %.1f $entry]
-    result latency_$shard [format %.1f [expr {$sum / $count - $entry}]]
+    set pin_arrival [expr {$entry - $::env(FLAT_SHARD_ENTRY)}]
+    result pin_arrival_$shard [format %.1f $pin_arrival]
+    result pin_transition_$shard [format %.1f $transition]
+    result latency_$shard [format %.1f [expr {$sum / $count - $pin_arrival}]]
   }
   result published_latency $published
   report_clock_latency -clock core_clk > ${prefix}_latency.rpt

@@ -11,6 +11,7 @@ set boundary_hold_margin(slow) 0.0
 set insertion_limit 590.0
 set skew_limit 100.0
 set latency_window 20.0
+set clock_pin_transition 60.0
 
 set modes {func shift capture}
 set corners {slow fast}
@@ -118,6 +119,12 @@ foreach shard $shards {
   set slow [lindex $row 0]
   set ok [expr {[number $slow] && [number $published] && abs($slow - $published) <= $latency_window}]
   say [format "%-34s %10s %10s %10s  %s" "$shard latency, published $published" {*}$row "+- $latency_window" [verdict $ok]]
+}
+foreach shard $shards {
+  set row {}
+  foreach corner $corners { lappend row [figure func $corner pin_transition_$shard] }
+  set ok [expr {[number [lindex $row 0]] && [number [lindex $row 1]] && max([lindex $row 0], [lindex $row 1]) <= $clock_pin_transition}]
+  say [format "%-34s %10s %10s %10s  %s" "$shard clock pin transition" {*}$row "<= $clock_pin_transition" [verdict $ok]]
 }
 
 # worst paths of each session, as the reports give them

@@ -28,15 +28,20 @@ step() {
   echo "signoff: $key finished: $status in $((SECONDS - start)) s"
 }
 
-# layouts and views
-step build make --no-print-directory views-peg_shard final-damodar_peg
-if [ "$(cut -d' ' -f1 "$out/status/build")" != pass ]; then
-  tail -n 30 "$out/build.log"
-  echo "signoff: the layouts could not be built"
-  exit 1
-fi
+# Layouts and views, eight threads on fixed cores. The top's make starts after the shard's, so
+# that it reads the latency that the shard's views publish.
+step build_peg_shard make --no-print-directory views-peg_shard NUM_CORES=8 FLOW_CPUS=0-7
+step build_damodar_peg make --no-print-directory final-damodar_peg NUM_CORES=8 FLOW_CPUS=0-7 TOP_CPUS=0-7
+for key in build_peg_shard build_damodar_peg; do
+  if [ "$(cut -d' ' -f1 "$out/status/$key")" != pass ]; then
+    tail -n 30 "$out/$key.log"
+    echo "signoff: the layouts could not be built ($key)"
+    exit 1
+  fi
+done
 
-# the signoff command, shard first
+# The signoff command, the shard's run to its end before the top's. Each empties its own folder,
+# and the top's levels check reads the shard's.
 step peg_shard taskset -c 8-11 signoff run signoff/peg_shard.toml -j 4 --out build/signoff/peg_shard
 step damodar_peg taskset -c 4-11 signoff run signoff/damodar_peg.toml -j 8 --out build/signoff/damodar_peg
 

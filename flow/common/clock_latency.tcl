@@ -32,6 +32,15 @@ proc report_clock_latency_summary {clock file} {
     puts $out [format "%s %.1f ps" [get_full_name $pin] [clock_sink_arrival $pin]]
   }
   puts $out "mean arrival by the budgets' measure: [mean_clock_arrival $clock] ps"
+  set entry ""
+  foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set arrival [clock_sink_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {$arrival ne "" && ($entry eq "" || $arrival < $entry)} { set entry $arrival }
+  }
+  if {$entry ne ""} {
+    puts $out [format "arrival at the clock pin's loads: %.1f ps" $entry]
+  }
   close $out
   puts [exec cat $file]
 }

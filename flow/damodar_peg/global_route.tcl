@@ -31,9 +31,16 @@ unset_case_analysis $test_controls
 global_route -start_incremental
 # Margins on the global routes: in top-01, extraction added up to 170 ps of slew on long nets
 # that passed here, and hold at FF fell from -5.6 to -17.4 ps.
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+# Hold margin 15 ps, and 30 ps across the shard boundaries as at the tree: top-03 repaired to 10 ps
+# here and read -0.14 ps at sign-off and -0.7 ps flat on a spine path.
+set hold_uncertainty 8
+set boundary_uncertainty 30
+set shard_clocks [get_pins u_shard_*/core_clk]
+set_clock_uncertainty -hold $boundary_uncertainty $shard_clocks
+repair_timing -hold -hold_margin 15
+set_clock_uncertainty -hold $hold_uncertainty $shard_clocks
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 set_case_analysis 0 $test_controls

@@ -41,16 +41,22 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 puts "repair: [dict size $boundary_flops] top flops receive from the shards"
+# Paths into the shards end at the shards' clock pins, and the same margin goes there: every shard
+# is the same design, so a boundary short of hold is mended on the top's side. A few picoseconds
+# more cover flat timing, which read hold into shard 0 at 8.1 ps where the model gave more.
 set hold_uncertainty 8
 set boundary_margin 15
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $boundary_margin}] $boundary_clocks
+set flat_gap 7
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $boundary_margin + $flat_gap}] $boundary_clocks
+set shard_clocks [get_pins u_shard_*/core_clk]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $boundary_margin + $flat_gap}] $shard_clocks
 
 # Repair sees shift paths too, so the test controls are free for it and held again afterwards.
 set test_controls [get_ports {test_mode scan_en}]
 unset_case_analysis $test_controls
 estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design -max_wire_length 100
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
@@ -82,6 +88,7 @@ puts $summary [format "setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, T
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
   [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
 set_clock_uncertainty -hold $hold_uncertainty $boundary_clocks
+set_clock_uncertainty -hold $hold_uncertainty $shard_clocks
 set boundary_path [find_timing_paths -path_delay min -corner fast -through $shard_outputs -group_path_count 1]
 if {[llength $boundary_path]} {
   puts $summary [format "worst hold slack on paths from the shards at FF, with the plain 8 ps uncertainty: %.1f ps" \

@@ -110,7 +110,7 @@ global_connect
 set test_controls [get_ports {test_mode scan_en}]
 unset_case_analysis $test_controls
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 detailed_placement
 set_case_analysis 0 $test_controls
 check_placement -verbose

@@ -20,6 +20,8 @@ repair_timing -setup -setup_margin 15 -skip_pin_swap -max_passes 30
 repair_hold core_clk 10
 pad_macro_inputs 18
 buffer_bare_inputs
+# Hold cells are sized for delay, not drive: slew and capacitance once more after them.
+repair_design -slew_margin 15 -cap_margin 5
 
 # Repair moved and added cells: legalize them and route their nets again.
 global_route -start_incremental

@@ -1,5 +1,27 @@
 # Repair and detailed placement, then placed timing at SS
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
+
+# Port buffers back beside their pins. The placer pulls them towards their loads (shard-07:
+# input39 stood 62 um from bc_data[136], and the hold cell ahead of it then drove 343 ps of slew).
+set port_buffers {}
+set core [$block getCoreArea]
+set inset 1000
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend port_buffers $inst
+  }
+}
+puts "place: [llength $port_buffers] port buffers moved beside their pins"
+detailed_placement
 estimate_parasitics -placement
 
 # slew, capacitance and fanout. The fanout limit is the flow's own: the scan enable reached 107
@@ -11,8 +33,10 @@ repair_design
 repair_timing -setup -skip_pin_swap -max_passes 50
 
 detailed_placement
+foreach inst $port_buffers { $inst setPlacementStatus FIRM }
 improve_placement
 optimize_mirroring
+foreach inst $port_buffers { $inst setPlacementStatus PLACED }
 check_placement -verbose
 estimate_parasitics -placement
 

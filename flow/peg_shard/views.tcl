@@ -17,20 +17,27 @@ foreach lib [concat $libs $macro_liberty_files] {
 }
 read_db $::env(STAGE_INPUT)
 
-# The views' constraints are the functional ones without set_driving_cell, because the model
-# would otherwise count the clock port's driver into every arc.
+# The views read the functional constraints, whose input transitions are the limits that the top
+# guarantees at the shard's pins. The fast view, which decides hold at the top, is written with
+# sharp data inputs instead, as the strongest top buffer gives them.
 set views $::env(LEVEL_DIR)/views
 file mkdir $views
-set source [open $::env(PROJECT_ROOT)/constraints/peg_shard_func.sdc]
-set sdc [open $views/peg_shard_views.sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* $line]} { puts $sdc $line }
+set sdc_file $::env(PROJECT_ROOT)/constraints/peg_shard_func.sdc
+set handle [open $sdc_file]
+set sdc_text [read $handle]
+close $handle
+if {![regexp {set_input_transition (\S+) \[get_ports core_clk\]} $sdc_text -> clock_transition] ||
+    ![regexp {set_input_transition (\S+) \[all_inputs -no_clocks\]} $sdc_text -> data_transition]} {
+  puts "views: FAIL: no input transitions in $sdc_file"
+  exit 1
 }
-close $source
-close $sdc
+set fast_data_transition 20
 set ::clock_tree_built 1
-read_sdc $views/peg_shard_views.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+if {$corner eq "fast"} {
+  set_input_transition $fast_data_transition [all_inputs -no_clocks]
+}
 
 # Extracted parasitics reach the timer only through a SPEF.
 define_process_corner -ext_model_index 0 X
@@ -38,14 +45,31 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/peg_shard_$corner.spef
 read_spef $views/peg_shard_$corner.spef
 
-write_timing_model -library_name peg_shard_$corner $::env(LEVEL_DIR)/peg_shard_$corner.lib
-# The published latency: the mean late arrival at the registers and SRAM clock pins, at SS,
-# extracted, from the core_clk pin without a driver. The same with the constraints' driving cell
-# on the pin, as sign-off measures it, goes beside it; the models are already written.
+set model $::env(LEVEL_DIR)/peg_shard_$corner.lib
+write_timing_model -library_name peg_shard_$corner $model.raw
+
+# Every input pin carries its transition limit, so that the top's repair and sign-off hold the
+# slew at the pins to what the model was characterized at.
+set source [open $model.raw]
+set lib [open $model w]
+set pin ""
+foreach line [split [read $source] \n] {
+  regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+  puts $lib $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    set limit [expr {$pin eq "core_clk" ? $clock_transition : $data_transition}]
+    puts $lib "${indent}max_transition : $limit;"
+  }
+}
+close $source
+close $lib
+file delete $model.raw
+
+# The published latency: the mean late arrival at the registers and SRAM clock pins at SS,
+# extracted, from the core_clk pin at its stated transition. The arrival at the pin's own loads
+# goes beside it, since flat timing counts from there.
 if {$corner eq "slow"} {
   source $::env(PROJECT_ROOT)/flow/common/clock_latency.tcl
   report_clock_latency_summary core_clk $::env(LEVEL_DIR)/reports/published_latency.txt
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
-  report_clock_latency_summary core_clk $::env(LEVEL_DIR)/reports/published_latency_driven.txt
   write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/peg_shard.lef
 }

@@ -22,6 +22,7 @@ foreach mode {func shift capture} {
       for {set index 0} {$index < 8} {incr index} {
         dict set figures pin_arrival_u_shard_$index 310.0
         dict set figures latency_u_shard_$index 224.0
+        dict set figures pin_transition_u_shard_$index 35.0
       }
       dict set figures published_latency 220
     }
