@@ -150,7 +150,7 @@ PLACED ?= $(SHARD)/3_3_placed.odb
 check-peg_shard:
 	CHECK_DATABASE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a placed shard with three faults.
+# The floorplan check must fail on a placed shard with four faults.
 .PHONY: test-check-floorplan
 test-check-floorplan:
 	@mkdir -p $(SHARD)/tests
@@ -163,6 +163,7 @@ test-check-floorplan:
 	grep -q "is placed MY, not R0" $(SHARD)/tests/check_floorplan_bad.log
 	grep -q "pin xc_valid is not on the east edge" $(SHARD)/tests/check_floorplan_bad.log
 	grep -q "chain 0 forks or stops after 1 flops" $(SHARD)/tests/check_floorplan_bad.log
+	grep -q "the frozen outline is 183.222 x 151.200 um" $(SHARD)/tests/check_floorplan_bad.log
 	@echo "check_floorplan failed the bad case as it should"
 
 # Placed timing in every mode, setup at SS and hold at FF

@@ -231,8 +231,10 @@ proc setting {file pattern} {
   }
   return $value
 }
-set value [setting flow/peg_shard/floorplan.tcl {^set utilization ([0-9.]+)$}]
-if {$value ne "" && $value != $utilization} { fail "floorplan.tcl sizes the core for $value utilization" }
+set value [setting flow/peg_shard/floorplan.tcl {^set core_width ([0-9.]+)$}]
+if {$value ne "" && $value != 181.062} { fail "floorplan.tcl sets a core width of $value um, not the frozen 181.062" }
+set value [setting flow/peg_shard/floorplan.tcl {^set core_height ([0-9.]+)$}]
+if {$value ne "" && $value != 149.040} { fail "floorplan.tcl sets a core height of $value um, not the frozen 149.040" }
 set value [setting flow/peg_shard/scan_stitch.tcl {^set max_length (\d+)$}]
 if {$value ne "" && $value > $max_chain} { fail "scan_stitch.tcl allows chains of $value flops" }
 set value [setting flow/peg_shard/global_place.tcl {^set_routing_layers -signal M\d+-(M\d+)}]

@@ -1,5 +1,6 @@
-# Three faults on a placed shard, for the floorplan check to catch: an SRAM turned to face
-# east, a pin moved to the north edge, and a chain cut after its first flop.
+# Four faults on a placed shard, for the floorplan check to catch: an SRAM turned to face
+# east, a pin moved to the north edge, a chain cut after its first flop, and a die two sites
+# wider than the frozen outline.
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 
@@ -33,5 +34,8 @@ foreach iterm [[[$first findITerm QN] getNet] getITerms] {
     break
   }
 }
+
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 108}] [$die yMax]]
 
 write_db $::env(CASE_OUTPUT)
