@@ -3,7 +3,7 @@
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -eo pipefail -c
 MAKEFLAGS += --no-builtin-rules
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := handoff
 
 export PROJECT_ROOT := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -33,6 +33,9 @@ help:
 	@echo "make report-peg_shard      placed timing in every mode, setup at SS and hold at FF"
 	@echo "make early-peg_shard       signoff --early on the placed shard (PLACED=database)"
 	@echo "make picture-peg_shard     layout picture of the placed shard"
+	@echo "make handoff               (default) views of both levels for chip integration, in build/handoff"
+	@echo "make do-handoff            the same views from the existing final databases, without the flow"
+	@echo "make test-handoff          the hand-off scripts on bad inputs, which must fail"
 
 # ------------------------------------------------------------------------------
 # peg_shard
@@ -105,7 +108,8 @@ cts-peg_shard: place-peg_shard
 	@$(call shard_stage,4_1_cts,$(SHARD)/3_3_placed.odb,cts,flow/common/clock_tree.tcl flow/common/clock_latency.tcl \
 	  flow/common/scan_order.tcl)
 
-# Repair at both corners, global and detailed routing
+# Repair at both corners, global and detailed routing, and an ECO on the extracted routes that
+# mends slew, capacitance and hold, or passes the database on when nothing is short
 SHARD_ROUTE_TCL := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/hold_margin.tcl \
   flow/common/ports.tcl
 .PHONY: route-peg_shard
@@ -113,12 +117,13 @@ route-peg_shard: cts-peg_shard
 	@$(call shard_stage,4_2_repair,$(SHARD)/4_1_cts.odb,repair,$(SHARD_ROUTE_TCL))
 	@$(call shard_stage,5_1_grt,$(SHARD)/4_2_repair.odb,global_route,$(SHARD_ROUTE_TCL))
 	@$(call shard_stage,5_2_route,$(SHARD)/5_1_grt.odb,detail_route,$(SHARD_ROUTE_TCL))
+	@$(call shard_stage,5_3_eco,$(SHARD)/5_2_route.odb,eco,$(SHARD_ROUTE_TCL))
 
 # Final database, DEF and netlist, and the GDS streamed by the stock flow's KLayout step with
 # the kit's cell layouts. The kit's SRAM has no layout, so its cell stays empty.
 .PHONY: final-peg_shard
 final-peg_shard: route-peg_shard
-	@$(call shard_stage,6_final,$(SHARD)/5_2_route.odb,final,$(SHARD_ROUTE_TCL))
+	@$(call shard_stage,6_final,$(SHARD)/5_3_eco.odb,final,$(SHARD_ROUTE_TCL))
 	@$(STAGE) $(SHARD) 6_gds $(SHARD)/6_final.gds "$(SHARD)/6_final.odb $(SHARD)/6_final.def" "" -- \
 	  $(MAKE) --no-print-directory do-gds-peg_shard
 
@@ -241,6 +246,7 @@ LEVELS += damodar_peg
 endif
 include mk/checks.mk
 include mk/targets.mk
+include mk/handoff.mk
 
 .PHONY: synth floorplan place
 synth: $(addprefix synth-,$(LEVELS))

@@ -17,12 +17,14 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Input transitions that the top guarantees at the shard's pins, the limits in the shard's timing
-# views. The published clock latency is characterized at the clock pin's figure.
-set_input_transition 60 [get_ports core_clk]
-set_input_transition 100 [all_inputs -no_clocks]
+# The top guarantees these transitions at the shard's pins (ps). The timing views are written at
+# them in place of the driving cell below, carry them as max_transition, and the published clock
+# latency is characterized at the clock pin's figure.
+set clock_pin_transition 60
+set data_pin_transition 100
 
-# loads
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock at the shard's registers, which the shard publishes

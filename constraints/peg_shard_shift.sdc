@@ -16,12 +16,8 @@ set_case_analysis 1 [get_ports scan_en]
 # Both test modes run with test_mode high.
 set_case_analysis 1 [get_ports test_mode]
 
-# Input transitions that the top guarantees at the shard's pins, the limits in the shard's timing
-# views. The published clock latency is characterized at the clock pin's figure.
-set_input_transition 60 [get_ports core_clk]
-set_input_transition 100 [all_inputs -no_clocks]
-
-# loads
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Every port has 4.0 ns of the scan_clk period, counted from the mean clock at the registers.

@@ -17,27 +17,31 @@ foreach lib [concat $libs $macro_liberty_files] {
 }
 read_db $::env(STAGE_INPUT)
 
-# The views read the functional constraints, whose input transitions are the limits that the top
-# guarantees at the shard's pins. The fast view, which decides hold at the top, is written with
-# sharp data inputs instead, as the strongest top buffer gives them.
+# The views read the functional constraints without their driving cells, which the model would
+# count into every arc, and with the transitions that the top guarantees at the pins instead. The
+# fast view, which decides hold at the top, has sharp data inputs, as the strongest top buffer gives.
 set views $::env(LEVEL_DIR)/views
 file mkdir $views
 set sdc_file $::env(PROJECT_ROOT)/constraints/peg_shard_func.sdc
-set handle [open $sdc_file]
-set sdc_text [read $handle]
-close $handle
-if {![regexp {set_input_transition (\S+) \[get_ports core_clk\]} $sdc_text -> clock_transition] ||
-    ![regexp {set_input_transition (\S+) \[all_inputs -no_clocks\]} $sdc_text -> data_transition]} {
-  puts "views: FAIL: no input transitions in $sdc_file"
+set source [open $sdc_file]
+set sdc_text [read $source]
+close $source
+if {![regexp -line {^set clock_pin_transition (\S+)$} $sdc_text -> clock_transition] ||
+    ![regexp -line {^set data_pin_transition (\S+)$} $sdc_text -> data_transition]} {
+  puts "views: FAIL: no pin transitions in $sdc_file"
   exit 1
 }
-set fast_data_transition 20
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-if {$corner eq "fast"} {
-  set_input_transition $fast_data_transition [all_inputs -no_clocks]
+set sdc [open $views/peg_shard_views.sdc w]
+foreach line [split $sdc_text \n] {
+  if {![string match set_driving_cell* $line]} { puts $sdc $line }
 }
+close $sdc
+set ::clock_tree_built 1
+read_sdc $views/peg_shard_views.sdc
+set_propagated_clock [all_clocks]
+set_input_transition $clock_transition [get_ports core_clk]
+set fast_data_transition 20
+set_input_transition [expr {$corner eq "fast" ? $fast_data_transition : $data_transition}] [all_inputs -no_clocks]
 
 # Extracted parasitics reach the timer only through a SPEF.
 define_process_corner -ext_model_index 0 X
