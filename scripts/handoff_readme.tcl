@@ -172,15 +172,18 @@ lappend lines {*}[paragraph "Liberty. The top's models are written in func mode,
   The shard's models at SS, TT and FF are written one corner per session by its flow. The SRAM view is
   typical only, so every arc through an SRAM is an estimate."]
 set sourced {}
-foreach file [lsort [glob -directory $top *.sdc] [glob -directory $shard *.sdc]] {
-  foreach {- script} [regexp -all -inline -line {^\s*source\s+(\S+)} [read_file $file]] {
+set mean_arrival 0
+foreach file [lsort [concat [glob -directory $top *.sdc] [glob -directory $shard *.sdc]]] {
+  set text [read_file $file]
+  foreach {- script} [regexp -all -inline -line {^\s*source\s+(\S+)} $text] {
     dict lappend sourced $script [file tail $file]
   }
+  incr mean_arrival [regexp {\mat_mean_arrival\M} $text]
 }
 dict for {script files} $sourced {
-  lappend lines {*}[paragraph "SDC. [join $files {, }] source $script, which gives at_mean_arrival, the
-    procedure that places the port budgets at the mean clock arrival. It must be present, or the
-    procedure defined, wherever these constraints are read."]
+  lappend lines {*}[paragraph "SDC. [join $files {, }] source $script, which must be present wherever
+    these constraints are read. [expr {$mean_arrival ? "It gives at_mean_arrival, the procedure that
+    places the port budgets at the mean clock arrival." : ""}]"]
 }
 set top_same [same_parasitics $top/damodar_peg_slow.spef $top/damodar_peg_fast.spef]
 set shard_same [expr {[same_parasitics $shard/peg_shard_slow.spef $shard/peg_shard_typ.spef] &&

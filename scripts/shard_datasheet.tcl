@@ -44,15 +44,13 @@ if {![regexp -line {^mean arrival by the budgets' measure: ([0-9.eE+-]+) ps$} $l
   fail "$latency_file has no line \"mean arrival by the budgets' measure\""
 }
 
-# Each SDC is evaluated in an interpreter of its own, whose commands only record the clocks,
-# the external delays and the input transitions. A command that it does not know stops the
-# datasheet.
+# Each SDC is evaluated in an interpreter of its own, whose commands only record the clocks
+# and the external delays. A command that it does not know stops the datasheet.
 proc read_constraints {file} {
   set sdc [interp create]
   $sdc eval {
     set clocks {}
     set delays {}
-    set transitions {}
     proc option {arguments name} {
       set index [lsearch -exact $arguments $name]
       if {$index < 0} { return "" }
@@ -74,14 +72,13 @@ proc read_constraints {file} {
     }
     proc set_input_delay {args} { external_delay input $args }
     proc set_output_delay {args} { external_delay output $args }
-    proc set_input_transition {value ports} { lappend ::transitions [list $value $ports] }
     proc get_ports {patterns} { return [list ports $patterns] }
     proc all_inputs {args} { return [list all_inputs $args] }
     proc all_outputs {} { return all_outputs }
     proc get_clocks {name} { return $name }
     proc get_lib_cells {args} { return lib_cells }
     proc at_mean_arrival {clock} { return [list -clock $clock] }
-    foreach command {set_clock_uncertainty set_timing_derate set_case_analysis set_load} {
+    foreach command {set_clock_uncertainty set_timing_derate set_case_analysis set_driving_cell set_load} {
       proc $command {args} {}
     }
     rename source tcl_source
@@ -90,22 +87,23 @@ proc read_constraints {file} {
   if {[catch {$sdc eval [read_file $file]} message]} {
     fail "cannot read $file: $message"
   }
-  set result [list [$sdc eval {set clocks}] [$sdc eval {set delays}] [$sdc eval {set transitions}]]
+  set transitions {}
+  foreach name {clock_pin_transition data_pin_transition} {
+    if {[$sdc eval [list info exists $name]]} { dict set transitions $name [$sdc eval [list set $name]] }
+  }
+  set result [list [$sdc eval {set clocks}] [$sdc eval {set delays}] $transitions]
   interp delete $sdc
   return $result
 }
 
-# transitions at the pins, from the functional constraints
+# transitions that the top guarantees at the pins, from the functional constraints
 set func_sdc $root/constraints/peg_shard_func.sdc
 lassign [read_constraints $func_sdc] - - transitions
-foreach item $transitions {
-  lassign $item value ports
-  if {$ports eq {ports core_clk}} { set clock_transition $value }
-  if {$ports eq {all_inputs -no_clocks}} { set data_transition $value }
+if {![dict exists $transitions clock_pin_transition] || ![dict exists $transitions data_pin_transition]} {
+  fail "$func_sdc does not set clock_pin_transition and data_pin_transition"
 }
-if {![info exists clock_transition] || ![info exists data_transition]} {
-  fail "$func_sdc does not set the input transition of core_clk and of all_inputs -no_clocks"
-}
+set clock_transition [dict get $transitions clock_pin_transition]
+set data_transition [dict get $transitions data_pin_transition]
 
 # The Liberty views must carry those transitions as the limits at their inputs.
 foreach corner $corners {
