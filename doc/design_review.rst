@@ -7,9 +7,14 @@ covers it. Rows R1 to R8 come from the first review, and rows S1 to S5 from a se
 fixed architecture. *Damodar-PEG specification* describes the design after all the fixes, and
 names the rows where they apply.
 
+The bench runs named in the last column are the ``test`` settings of the top-level testbench, which
+``signoff`` runs at both levels on the RTL in every CI run and on the netlists in ``make signoff``.
+The two Murphi models of *Protocol models* run in ``make model``, outside CI, and flat timing runs
+in ``make signoff``. A row marked partly has a part that no run reaches.
+
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 32 20
+   :widths: 4 32 7 27 30
 
    * - Case
      - Failing case
@@ -24,7 +29,10 @@ names the rows where they apply.
      - Serious
      - Only the 448 data bits are gated and load on a beat with an event. The valid and credit bits
        load on every cycle, and the valid bits clear on an empty beat.
-     - ``test=idle_gaps``, spine link model
+     - Bench ``test=bursts``: 300 bursts with idle gaps of up to 150 cycles, a third of them to one
+       shard only, then a full-rate stretch in which a lost or doubled credit shows. Spine link
+       model in ``make model``, which fails on this case when the valid bits are gated with the
+       data (*Protocol models*, section Can the models fail).
    * - R2
      - A same-symbol hazard stalled issue for a slot. Uniform symbols then gave 3,984 events per
        1,000 cycles against 3,990, and one price change on all four feeds for one symbol took 16
@@ -32,7 +40,11 @@ names the rows where they apply.
      - Serious
      - The capture stage takes the previous event's write data on a same-symbol hit, so events
        issue every two cycles whatever their symbols.
-     - ``test=workload``, ``test=same_symbol``, read-update loop model
+     - Bench ``test=workload`` (same-symbol bursts across the four feeds, figure
+       ``events_per_kcycle``, goal at least 3,990), ``test=latency`` (figure
+       ``same_symbol_spacing_cycles``, goal at most 4) and ``test=function`` (busy symbols sharing
+       one shard on every lane). Read-update model in ``make model``, where every read must see
+       the latest write.
    * - R3
      - With ``cross_ready`` low for 200 cycles a shard kept issuing while its egress credits ran
        out, so a candidate reached the out stage with no room and was dropped or overran the
@@ -41,7 +53,10 @@ names the rows where they apply.
      - Issue reserves a candidate place for every quote or add and stalls when none is free. The
        place is freed at the cross stage when nothing crosses. The egress buffers cover the credit
        loop.
-     - ``test=cross_stall``, read-update loop model
+     - Bench ``test=backpressure``: six spells of 200 to 1,500 cycles with ``cross_ready`` low under
+       crossing traffic, then one shard stalled until the ports close. Every candidate is checked
+       per symbol against the reference model, so a lost, repeated or reordered one fails.
+       Read-update model (place and egress credit accounting, no candidate lost).
    * - R4
      - Staleness was checked only when an event arrived, so a feed that went quiet kept its bid and
        an expiry that moved the pegs sent no candidate. A 16-bit tick wrapped, so a 66 ms old bid
@@ -50,7 +65,11 @@ names the rows where they apply.
      - Each source has a valid bit that the sweep clears. An age scrub visits every symbol well
        inside one tick wrap, clears expired sources and re-evaluates. The longest unnoticed expiry
        is 655 us.
-     - ``test=expiry``, ``test=sip_fallback``, ``test=tick_wrap``, ``test=startup``
+     - Bench ``test=expiry`` (expiries that only the scrub finds, SIP fallback, start-up),
+       ``test=scrub`` (stored ages read right across two scrub rounds) and ``test=function``
+       (swept zeros never count as fresh). Partly: no run reaches a wrap of the 16-bit tick,
+       which takes 4.2 million cycles at the shortest tick, so the bound on stored ages rests on
+       the argument in *Damodar-PEG specification*, section Time and ageing.
    * - R5
      - The clock budgets did not add up. 340 ps to the shard pin, 220 ps of shard latency, 20 ps
        of placement error and 20 ps of spread gave 600 ps of insertion, and the skew split allowed
@@ -59,7 +78,10 @@ names the rows where they apply.
      - 320 ps to the shard pins, at most 240 ps of published latency, shard sinks within 20 ps of
        their mean, placements within 5 ps, top registers within 20 ps of the shard span. This gives
        580 ps of insertion and 90 ps of skew.
-     - Flat timing script at SS and FF
+     - ``make flat-timing`` (in ``make signoff``): insertion, skew and each placement's mean
+       latency against the published one, at SS and FF. Covered, but not yet met. In run top-03
+       insertion (588.2 ps) and skew (85.9 ps) passed, and the placement latencies (259 to 271 ps
+       against 235 ps, on the earlier terms) did not.
    * - R6
      - Bumps 100 um apart per rail could not hold the top's drop. Scaled from measured ASAP7 grids,
        the SRAMs alone gave 2.3% to 3.9%. The SRAM Liberty also gives about 2.3 mW at 800 MHz,
@@ -67,13 +89,18 @@ names the rows where they apply.
      - Serious
      - Bumps 50 um apart per rail as 16 um pads over M9, 1.6 um straps on M8 and M9, and the 3%
        shared as 0.5% in the shard and 2.5% at the top. Each SRAM counts at least 2.0 mW.
-     - ``signoff`` ir at both levels, SRAM power script
+     - ``signoff`` ir at both levels, with the bumps that ``make bumps-damodar_peg`` writes, and
+       the SRAM power check of ``make targets-peg_shard`` (each SRAM at 2.0 mW or more). The drop
+       passed in runs shard-07 (0.42% and 0.50% against 0.5%) and top-03 (0.991% against 2.5%),
+       and the least SRAM power in run shard-07 was 2.290 mW, an estimate from the typical-only
+       view.
    * - R7
      - The 18-cycle latency ignored the even-slot issue. A quote reaching issue on the odd parity
        took 19 cycles and left no margin.
      - Minor
      - A shard with no event in flight issues on the next edge whatever its parity.
-     - ``test=latency`` at both parities in rows 0 and 3
+     - Bench ``test=latency``: quotes on every shard accepted on even and odd edges in turn, during
+       the first scrub lap and after it (figure ``quote_to_cross_cycles``, goal at most 19).
    * - R8
      - A one-cycle reset pulse cleared the router's credit counters a cycle before the shard, so a
        credit sent just before reset was counted after it and a queue could take one event too
@@ -81,7 +108,10 @@ names the rows where they apply.
      - Minor
      - ``reset_sync`` stretches every reset to at least 16 cycles, longer than any credit loop or
        link flush.
-     - ``test=reset_pulse``, spine link model
+     - Bench ``test=reset``: one-cycle pulses in mid-traffic and between edges, requests waiting for
+       the first cycle with ready high, and every input queue filled to its credit limit after
+       each reset. Spine link model with reset, which fails with a one-cycle stretch (*Protocol
+       models*, case M2).
    * - S1
      - With the cross port stopped, every candidate place was taken, so the scrub could not visit.
        An expiry found then lost its candidate, or visits stopped long enough for a stored age to
@@ -90,30 +120,42 @@ names the rows where they apply.
      - A visit needs no place to clear valid bits and write the new NBBO. Without a place it sets
        a pending flag, and the symbol is re-evaluated at its next add, quote or visit that finds a
        place.
-     - ``test=cross_stall_expiry``, read-update loop model
+     - Bench ``test=expiry``: shard 5 is stalled with every place taken when its scrub visit comes,
+       and the pending symbol must re-evaluate at its next quote. Read-update model (pending flag
+       and place accounting).
    * - S2
      - Five independent skids let one port run ahead of another while the router stalled. An add
        accepted after a quote of the same symbol on another port could then reach the shard first
        and be priced at the old pegs.
      - Serious
      - One skid holds whole cycles of all five lanes, and every ``*_ready`` comes from one flop.
-     - ``test=port_order``, spine link model
+     - Bench ``test=function`` (quotes of one symbol on several ports in one cycle, a quote with an
+       add in one cycle) and ``test=backpressure`` (an add held behind a stall, then a later quote
+       of its symbol on another port). Spine link model (order per shard across lanes with the
+       router stalled).
    * - S3
      - A loaded shard had no idle slots, so the scrub fell a whole round behind and then took 256
        forced visits back to back, stopping the shard for about 512 cycles.
      - Serious
      - Deadlines are spread over the round, 1,024 cycles apart, and at most one forced visit is
        taken in 512 slots.
-     - ``test=workload``, read-update loop model
+     - Bench ``test=scrub`` (shard 6 busy on every slot, so its visit comes by force at the
+       deadline) and ``test=workload``, whose measured window includes the forced visits. The
+       read-update model allows more forced visits than one in 512 slots, so it covers this case
+       only in part.
    * - S4
      - When the SIP was stale as well as every direct feed, the NBBO and the pegs were undefined.
      - Serious
      - With no fresh source the NBBO is invalid and so are the pegs. Nothing is priced or crossed.
-     - ``test=sip_fallback``
+     - Bench ``test=expiry``: every source stale, then an add sees an invalid NBBO and nothing is
+       priced until a fresh SIP quote arrives.
    * - S5
      - A quote held in the ports during back-pressure was stamped when it reached the shard, so an
        old quote was taken as new.
      - Serious
      - Each transfer is stamped in its accepting cycle, and the stamp travels through the spine and
        the input queue. Ages saturate at 32,768 ticks while an event waits.
-     - ``test=stamp_hold``
+     - Bench ``test=backpressure`` (a quote accepted under a 3-tick limit and held in the block for
+       1,500 cycles must be stale when it issues) and ``test=expiry`` (stamps through every input
+       queue entry). Partly: no run holds an event for 32,768 ticks (2.1 million cycles at the
+       shortest tick), so the saturation of ages is not exercised.

@@ -9,12 +9,11 @@ foreach vt {LVT RVT SLVT} {
     lappend cell_libs {*}[glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
   }
 }
-set macro_libs [concat [list $nldm/fakeram_256x128.lib] $::env(UNIT_MACRO_LIBS)]
-foreach lib [concat $cell_libs $macro_libs] {
+foreach lib [concat $cell_libs [list $nldm/fakeram_256x128.lib]] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 set lib_args {}
-foreach lib [concat $cell_libs $macro_libs] {
+foreach lib [concat $cell_libs [list $nldm/fakeram_256x128.lib]] {
   lappend lib_args -liberty $lib
 }
 set dont_use_args {}
