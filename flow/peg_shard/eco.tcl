@@ -51,7 +51,7 @@ buffer_bare_inputs
 detailed_placement
 check_placement
 
-# Only nets on new, resized or moved cells lose their wires; the router keeps the rest.
+# nets on new, resized or moved cells
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -62,10 +62,14 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+
+# With only the touched nets' wires removed, the router's first pass ended with 574,308 violations
+# on shard-07 (1,809 of 35,581 nets touched), and as many again with the other nets' guides removed.
+# So every signal wire goes, and the router lays the whole shard again on the new guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [dict size $touched] nets touched, every signal net rerouted"
 
 set fill_cells {}
 foreach vt {L R SL} {
@@ -88,7 +92,7 @@ foreach corner {slow fast} {
 set summary [open $reports/5_3_eco.txt w]
 puts $summary "before the ECO: $before"
 puts $summary "after the ECO: [eco_figures]"
-puts $summary "[dict size $touched] nets rerouted"
+puts $summary "[dict size $touched] nets touched by the repair, every signal net rerouted"
 close $summary
 puts [exec cat $reports/5_3_eco.txt]
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical.txt
