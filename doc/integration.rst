@@ -1,88 +1,228 @@
 Damodar-PEG integration notes
 =============================
 
-Damodar-PEG is delivered to the chip as one hard block, ``damodar_peg``, of about 450 x 655 um in
-ASAP7. It contains eight hardened ``peg_shard`` partitions and runs on one functional clock,
-``core_clk`` at 800 MHz, taken from the chip's PLL. The chip holds four instances to cover 8,192
-symbols. Its ports, words and behaviour are given in *Damodar-PEG interface*, and its structure in
-*Damodar-PEG specification*.
+Damodar-PEG reaches the chip as one hard block, ``damodar_peg``, with a die of 456.462 x 679.860 um
+in ASAP7. It contains eight hardened ``peg_shard`` partitions with seven SRAM macros each, and it
+runs on one functional clock, ``core_clk`` at 800 MHz, taken from the chip's PLL. The chip holds
+four of these blocks to cover 8,192 symbols. The ports, words and behaviour are given in
+*Damodar-PEG interface*, and the structure, floorplan and clocking in *Damodar-PEG specification*.
 
-No part of the block has been built yet, so every figure in these notes is a design target or a
-first cut. The last section lists them.
+The block has been routed to GDS as run top-03, built on the views of shard run shard-07. It is not
+signed off. These notes describe that layout, and each measured figure names the run that gave
+it. The Figures section at the end collects them all, so that a later run can replace them in one
+place.
 
-Views
------
+Outline and pins
+----------------
 
-``make`` builds the hand-off views from a clean checkout into ``build/handoff/``. None of them is
-committed.
+The die is 456.462 x 679.860 um with its origin at the lower left corner. The shards stand in four
+rows of mirrored pairs beside a 60 um spine that runs north and south from x = 198.222 um to
+x = 258.222 um. The top's own cells stand only in the spine and in a 40 um band along the south
+edge. Signals use M1 to M7, and M8 and M9 carry the power mesh.
+
+All 1,073 signal pins are on M5, on the north or the south edge. The east and west
+edges have no pins. We read the table below from the routed database of run top-03 with a short
+OpenROAD query that takes each pin's nearest die edge. Positions are the pin centres along the edge,
+measured from the west side of the die.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - GDS
-     - ``damodar_peg.gds``
-     - Shards merged in, with the SRAM layouts
-   * - LEF abstract
-     - ``damodar_peg.lef``
-     - Pins, the obstructions on M1 to M7 and the M8 and M9 power straps
-   * - Liberty
-     - ``damodar_peg_ss.lib``, ``damodar_peg_ff.lib``
-     - Timing models of the routed block at SS and FF, written in ``func``
-   * - Netlist
-     - ``damodar_peg.v``
-     - Final netlist with the scan chains, shards as modules
-   * - SPEF
-     - ``damodar_peg_ss.spef``, ``damodar_peg_ff.spef``
-     - Extracted at each corner's RC
-   * - SDC
-     - ``damodar_peg_func.sdc``, ``damodar_peg_shift.sdc``, ``damodar_peg_capture.sdc``
-     - One file per mode
-   * - Shard views
-     - ``peg_shard.*``
-     - The same set for the partition, with its published latency
+   * - Edge
+     - Pins
+     - Count
+     - Position (um)
+   * - North
+     - ``quote0_valid``, ``quote0_data[79:0]``, ``quote0_ready``
+     - 82
+     - 206.220 to 213.996
+   * - North
+     - ``quote1_valid``, ``quote1_data[79:0]``, ``quote1_ready``
+     - 82
+     - 214.092 to 221.868
+   * - North
+     - ``quote2_valid``, ``quote2_data[79:0]``, ``quote2_ready``
+     - 82
+     - 221.964 to 229.740
+   * - North
+     - ``quote3_valid``, ``quote3_data[79:0]``, ``quote3_ready``
+     - 82
+     - 229.836 to 237.612
+   * - North
+     - ``order_valid``, ``order_data[127:0]``, ``order_ready``
+     - 130
+     - 237.708 to 250.092
+   * - South
+     - ``cross_valid``, ``cross_data[127:0]``, ``cross_ready``
+     - 130
+     - 221.964 to 234.348
+   * - South
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_clk``
+     - 4
+     - 265.836 to 266.124
+   * - South
+     - ``core_clk``
+     - 1
+     - 266.220
+   * - South
+     - ``scan_in[239:0]``, ``scan_out[239:0]``
+     - 480
+     - 147.132 to 359.100, on both sides of the PLL keep-out
 
-The SRAM Liberty view is typical only and is derated by 10% in sign-off, so every timing figure
-that passes through an SRAM is an estimate. The shard Liberty is an abstract, so the top's own
-timing through it is also an estimate, and only flat extracted timing over both levels is taken
-as the block's timing.
+The quote and order pins therefore sit on the north edge within the spine, and the cross pins on
+the south edge within it. In each group ``_valid`` comes first and ``_ready`` last. The reset,
+test control and clock pins sit between the spine and the PLL keep-out.
+
+PLL pin and keep-out
+--------------------
+
+The chip's PLL sits in a keep-out of 40 x 30 um on the south edge of the block, from
+(268.222, 0) to (308.222, 30.000) um, which starts 10 um east of the spine. The block places no
+cells there and routes nothing on M1 to M7 inside it. In the database of run top-03 the keep-out is
+a placement blockage and a routing obstruction on M1 to M7 of that rectangle.
+
+The ``core_clk`` pin is the PLL pin. Its centre is at (266.220, 0.120) um, 2.0 um west of the
+keep-out's west side. The PLL output leaves the keep-out on its west side and reaches the pin
+with a short wire. Note that the LEF abstract obstructs M1 to M7 over the whole die, the keep-out
+and that 2 um strip included, so the chip must open the obstructions there before it places the
+PLL and routes its output.
 
 Clock
 -----
 
-``core_clk`` enters on the south edge from the PLL output at the west side of the PLL keep-out. It
-meets ``scan_clk`` in a clock mux next to the pin, which ``test_mode`` selects. The insertion delay
-from the PLL pin to the latest sink must be at most 590 ps, and the design budget is 580 ps at SS
-with the late derate. The skew over every ``core_clk`` register and SRAM clock pin must be at most
-100 ps, and the budget is 90 ps.
+``core_clk`` meets ``scan_clk`` in the clock mux 3 um west of the pin, where ``test_mode`` selects
+``scan_clk``. From the mux a buffered trunk runs up the spine to its middle and splits as an H into
+four row taps. Each tap drives the ``core_clk`` pins of its row's two shards and the top registers
+nearest its row. Each shard pin is nine cells from the PLL pin. Each shard has a tree of its own
+below its pin, and the top balances its registers to the shard pins plus the shard's published
+latency.
 
-Each shard publishes one clock latency, the mean arrival at its registers and SRAM clock pins
-from its ``core_clk`` pin. The design value is about 220 ps and at most 240 ps. Flat timing must
-match it within 20 ps at all eight placements. The port registers of the block are clocked within
-the span of the shard sinks, planned at about 320 + 220 = 540 ps after the PLL pin. The chip should
-balance its feed handlers, gateway and cross consumer against that arrival. The shard of run shard-06
-publishes 218 ps (mean late arrival at SS, extracted, with no driver on the pin; 252.6 ps with a
-BUFx4 driving it). In the last routed top (run top-01, on a shard that published 290 ps) the top's
-registers sat between 607 and 702 ps, so the figures below still miss their limits.
+The insertion delay from the PLL pin to the latest register or SRAM clock pin must be at most
+590 ps at SS, and the skew over all of them at most 100 ps, both measured in flat extracted timing
+over the top and its shards. In flat timing of run top-03 on shard-07 the insertion was 588.2 ps
+and the skew 85.9 ps at SS. The eight shard clock pins saw the clock 285.7 to 293.3 ps after the
+PLL pin at SS (final stage of run top-03).
+
+Arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets below count from the clock arrival at one reference register of the top. That
+register is the one whose arrival, taken midway between early and late, lies nearest the mean over
+all the top's registers, and the constraints pick it in each timing session. In the sign-off of
+run top-03 the reference was ``g_return[7].u_return_link.data[1][87]`` at SS, clocked 542.0 ps
+after the ``core_clk`` pin, and ``g_return[6].u_return_link.data[1][8]`` at FF, clocked 356.3 ps
+after it. All the top's registers, the port registers among them, were clocked 503.8 to 568.5 ps
+after the pin at SS (final stage of run top-03).
+
+The chip must balance its feed handlers, gateway and cross consumer against this arrival. For
+example, if a feed handler's launching register is clocked 542 ps after the PLL pin at SS, its quote
+may take up to 500 ps from that edge to reach the quote pins.
+
+Published shard latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each shard publishes one latency. It is the mean late arrival at the shard's registers and SRAM
+clock pins, measured from its ``core_clk`` pin at SS with extracted parasitics and with a 60 ps
+transition at the pin. The top guarantees that 60 ps at every shard clock pin and 100 ps at every
+shard data input. The shard's timing views carry the two figures as ``max_transition`` on their
+inputs, and any tool that reads the views holds the slew at the pins to what the views assume. The
+fast view is characterized with 20 ps at the data inputs to give the shard's earliest internal
+arrivals for hold.
+
+Run shard-07 published 234.8 ps over 5,304 sinks (earliest 210.1 ps, latest 280.9 ps), with an
+ideal edge at the pin, because its views were written before the pin transitions were stated. Its
+views carry no ``max_transition``, and the latency at the 60 ps transition has not been measured.
+Flat timing must match the published latency within 20 ps at all eight placements. In flat timing
+of run top-03 on shard-07 the placements read 259.2 to 270.5 ps at SS against 235 ps, counted from
+the output of the top cell that drives each pin, which misses this limit.
+
+Port budgets
+------------
+
+The budgets are the external delays that the block is timed with, counted from the reference
+arrival above. The chip's paths to and from the pins must fit in them. The minimum external delay
+is 0 ps on all ports. The handshake signal that runs the other way takes the budget of its
+interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` (``core_clk``, 1,250 ps)
+     - ``shift`` and ``capture`` (``scan_clk``, 10 ns)
+   * - ``quote*_valid``, ``quote*_data`` in, ``quote*_ready`` out
+     - 500 ps
+     - 4.0 ns
+   * - ``order_valid``, ``order_data`` in, ``order_ready`` out
+     - 680 ps
+     - 4.0 ns
+   * - ``cross_valid``, ``cross_data`` out, ``cross_ready`` in
+     - 560 ps
+     - 4.0 ns
+   * - ``scan_in``, ``scan_out``
+     - 125 ps
+     - 4.0 ns
+   * - ``rst_n``
+     - Asynchronous, wire of at most 1,250 ps, no hold check
+     - 4.0 ns
+   * - ``scan_en``, ``test_mode``
+     - Held low
+     - 4.0 ns
+
+The chain ends carry nothing in ``func``, and their 125 ps leaves the long chain-end wires of the
+north shards nearly the whole period. The inputs are timed as driven by ``BUFx4_ASAP7_75t_R`` and
+the outputs as driving 10 fF. The constraints add 40 ps of setup and 8 ps of hold uncertainty and
+derate cells by 5% early and late.
+
+Every handed-off SDC, of the top and of the shard, sources the signoff tool's
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which returns the words
+``-clock CLOCK -reference_pin PIN`` that the external delays use. Integration must therefore have
+that file where the constraints are read, or must replace each call by what it returns on this
+layout at each corner (for the top, the SS and FF reference pins above). The procedure measures
+the propagated clock only. In a session whose clocks are still ideal it returns ``-clock CLOCK``
+alone, and the budgets then count from the clock edge at the pin.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.63 V in the SS views. The shards'
+M6 straps join M7 straps of the top, which join a mesh on M8 and M9. In the database of run top-03
+each net has straps of 1.6 um every 10 um, horizontal on M8 and vertical on M9, with the ``VSS``
+straps 5 um from the ``VDD`` straps (67 M8 and 45 M9 straps per net). The top's database has no
+supply terminals, and the LEF abstract gives ``VDD`` and ``VSS`` as pins of their M8 and M9 straps.
+
+The chip must feed each rail from bumps 50 um apart. The top's sign-off configuration models them
+as 16 um pads, ``VDD`` centred at 25 um and then every 50 um both ways (9 x 13 = 117 bumps) and
+``VSS`` offset from them by 25 um (8 x 13 = 104 bumps). Each pad feeds the M9 straps of its net
+that it covers, at three points along each strap. The IR figures hold only for a bump grid at least
+this dense.
+
+The static drop limit is 3% per rail, counted from the bumps. The drops of the two levels add, so
+the limit is shared as 0.5% inside each shard and 2.5% in the top, from the bumps to the shard
+pins. Both analyses take the power of the cells from the testbench's sustained workload at TT. The
+limit assumes 2.0 mW per SRAM at full load, and the shard's analysis takes each SRAM's power from
+its typical-only Liberty view, which gave at least 2.290 mW in run shard-07. In that run the
+shard's drop was 0.42% on ``VDD`` and 0.50% on ``VSS``, fed at its M6 pins. In run top-03 the
+top's drop was 0.65% on ``VDD`` and 0.991% on ``VSS``. Note that the top's analysis drew no current
+in the shards, because the shard's Liberty states no power. The top's figure therefore leaves out
+most of the load and is an estimate.
 
 Reset
 -----
 
-``rst_n`` is an asynchronous active-low input on the south edge, west of the spine. The block
+``rst_n`` is an asynchronous, active-low input on the south edge beside ``core_clk``. The block
 synchronizes it and stretches it to 16 cycles after it is seen high, however short the pulse. All
 ``_ready`` outputs and ``cross_valid`` are low during reset, and the ports open at most 400 cycles
 after ``rst_n`` rises, once the shards have cleared their SRAMs. A reset discards all state and
-configuration. The block has one functional clock domain, so there is no partial reset. In
-``test_mode`` the synchronizer is bypassed and ``rst_n`` drives the internal reset directly.
+configuration. The block has one functional clock domain, so a reset always acts on the whole
+block. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` drives the internal reset
+directly.
 
 Test
 ----
 
-Every flop except the two reset synchronizer stages is on a scan chain, with no compression.
-Chains hold at most 280 flops. The block has 240 chains, 48 of the top and 24 of each shard in
-shard order, each with its own ``scan_in`` and ``scan_out`` bit on the south edge.
+Every flop except the two reset synchronizer stages is on a scan chain, and no compression is used.
+Each clock gate takes ``scan_en`` on its test enable, which lets the gated flops shift.
 
 .. list-table::
    :header-rows: 1
@@ -98,105 +238,196 @@ shard order, each with its own ``scan_in`` and ``scan_out`` bit on the south edg
      - Selects ``scan_clk`` and bypasses the reset synchronizer. Low in functional mode.
    * - ``scan_en``
      - in
-     - Shift when high. Also drives the test enable of every clock gate.
-   * - ``scan_in[239:0]``, ``scan_out[239:0]``
-     - in, out
-     - Chain ends, bits 47:0 for the top's chains, then 24 bits per shard
+     - Shift when high, capture when low with ``test_mode`` high
+   * - ``scan_in[239:0]``
+     - in
+     - Chain inputs. Bits 47:0 feed the top's 48 chains, then each shard in order takes 24 bits.
+   * - ``scan_out[239:0]``
+     - out
+     - Chain outputs, numbered as ``scan_in``
 
-In ``shift`` and ``capture`` every port has 4.0 ns of the 10 ns period.
+The block has 240 chains, 48 of the top and 24 in each shard, and a chain holds at most 280 flops.
+In each chain the scan input of a flop takes the inverted output of the flop before it, so the data
+inverts at every flop and a chain with an odd number of flops shifts out the complement of what went
+in. The flow writes the order of each level's chains to ``scan_chains.txt`` in that level's build
+folder, which is not part of the hand-off. The scan shift simulation shifted a pattern through all
+240 chains of the routed netlists of runs top-03 and shard-07.
 
-Port budgets
-------------
+Views
+-----
 
-The budgets below are the external delays that the block is timed with, counted from the mean
-clock arrival at its port registers. The chip's paths must fit in them.
+``make handoff`` builds both levels and then writes the views below into ``build/handoff/``. None of
+them is committed. It stops when the flat timing reports are missing, unless
+``HANDOFF_WITHOUT_FLAT=1`` is given, and then the hand-off holds no timing across both levels. The
+hand-off has not been built from runs shard-07 and top-03. The shard's datasheet step needs the
+arrival at the clock pin's loads in the shard's latency report, which run shard-07 does not write,
+and it checks the ``max_transition`` on the shard's inputs, which the views of run shard-07 lack.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Mode
-     - External delay
-     - Minimum
-   * - ``quote*_valid``, ``quote*_data`` in, ``quote*_ready`` out
-     - ``func``
-     - 500 ps
-     - 0 ps
-   * - ``order_valid``, ``order_data`` in, ``order_ready`` out
-     - ``func``
-     - 680 ps
-     - 0 ps
-   * - ``cross_valid``, ``cross_data`` out, ``cross_ready`` in
-     - ``func``
-     - 560 ps
-     - 0 ps
-   * - Every port
-     - ``shift``, ``capture``
-     - 4.0 ns
-     - 0 ps
+   * - View
+     - File in ``build/handoff/``
+     - Contents
+   * - Listing
+     - ``README.txt``
+     - Every file with its size, and notes from the checks that built the views
+   * - GDS
+     - ``damodar_peg/damodar_peg.gds``
+     - Routed top with the shard's layout merged in
+   * - LEF abstract
+     - ``damodar_peg/damodar_peg.lef``
+     - Signal pins, ``VDD`` and ``VSS`` as pins of their M8 and M9 straps, obstructions on M1 to M7
+   * - Liberty
+     - ``damodar_peg/damodar_peg_slow.lib``, ``damodar_peg/damodar_peg_fast.lib``
+     - Timing models of the routed top in ``func`` at SS and FF
+   * - SPEF
+     - ``damodar_peg/damodar_peg_slow.spef``, ``damodar_peg/damodar_peg_fast.spef``
+     - Parasitics of the top's nets
+   * - Netlist
+     - ``damodar_peg/damodar_peg.v``
+     - Top with its scan chains and eight ``peg_shard`` instances, without fill, decap and tap cells
+   * - SDC
+     - ``damodar_peg/damodar_peg_func.sdc``, ``damodar_peg/damodar_peg_shift.sdc``,
+       ``damodar_peg/damodar_peg_capture.sdc``
+     - The top's constraints, one file per mode
+   * - Shard GDS
+     - ``peg_shard/peg_shard.gds``
+     - Routed shard
+   * - Shard LEF
+     - ``peg_shard/peg_shard.lef``
+     - The shard's abstract as the top's flow reads it
+   * - Shard Liberty
+     - ``peg_shard/peg_shard_slow.lib``, ``peg_shard/peg_shard_typ.lib``,
+       ``peg_shard/peg_shard_fast.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - Shard SPEF
+     - ``peg_shard/peg_shard_slow.spef``, ``peg_shard/peg_shard_typ.spef``,
+       ``peg_shard/peg_shard_fast.spef``
+     - Parasitics of the shard's nets
+   * - Shard netlist
+     - ``peg_shard/peg_shard.v``
+     - Routed shard with its scan chains
+   * - Shard SDC
+     - ``peg_shard/peg_shard_func.sdc``, ``peg_shard/peg_shard_shift.sdc``,
+       ``peg_shard/peg_shard_capture.sdc``
+     - The shard's constraints, one file per mode, with the pin transitions
+   * - Shard datasheet
+     - ``peg_shard/peg_shard_datasheet.txt``
+     - Outline, published latency and its conditions, port budgets, pins by edge, supply pins and IR
+       share
+   * - Flat timing
+     - ``flat_timing/flat_timing.txt`` and the reports beside it
+     - Flat timing over both levels at SS and FF in each mode, from ``make flat-timing``
 
-The block is timed with every input driven by ``BUFx4_ASAP7_75t_R`` and every output driving
-10 fF. The quote and order ports sit on the north edge at the spine, and the cross port on the
-south edge at the spine.
+The SRAM cell (``fakeram_256x128``) in both GDS files is empty, because the kit's fakeram has no
+layout. The SRAMs are present only as LEF and Liberty views, and a real SRAM layout must take the
+cell's place in the chip's GDS. The top GDS holds 175 of the kit's cells twice, identical copies
+taken from the kit's GDS and again from the shard's GDS. The copies coincide and add no geometry,
+but they make the file larger. The shard GDS has no such copies. We counted both with the same
+count that the hand-off's GDS check makes, on the layouts of runs top-03 and shard-07.
 
-Floorplan and keep-out
-----------------------
+The LEF abstract's obstructions on M1 to M7 cover the whole die. The chip can route over the block
+only on M8 and M9, between the block's straps.
 
-The die is 456.462 x 679.860 um, from the shard outline fixed at RTL freeze. The spine
-runs north and south through the middle of the block, and the south band is 40 um tall.
+Both SPEF files of the top come from the kit's single RC rule set, and the slow and the fast file
+hold the same parasitics. The same holds for the shard's three files (those of run shard-07 differ
+only in their date line). Corner differences come from the cells alone.
 
-The PLL keep-out is 40 x 30 um on the south edge, starting 10 um east of the spine. The block
-places no cells and routes nothing on M1 to M7 inside it. The block's signals use M1 to M7, and
-M8 and M9 carry its power mesh.
-
-Power
------
-
-The block has one supply and one ground. The shards' M6 straps join M7 straps of the top, which
-join a mesh of 1.6 um straps on M8 and M9. The chip must feed each rail from bumps 50 um apart,
-which the block's IR analysis models as 16 um pads over the M9 straps, about 117 bumps per rail
-over the die.
-
-The static drop limit is 3% per rail from the bumps. Inside the block it is shared as 0.5% in each
-shard and 2.5% in the top. The analysis counts each SRAM at 2.0 mW or more at full load, so the 56
-SRAMs draw at least 112 mW. In the testbench's sustained workload each shard draws 25.2 mW (run shard-06), and
-the first routed top passes its IR analysis with these bumps.
+The top's Liberty models are written in ``func`` only, from the top's cells, the shard's
+timing model and the SRAM's view. An arc that passes through a shard rests on that model and is an
+estimate. The SRAM view is typical only and the shard's constraints derate it by 10%, which makes
+any figure that passes through an SRAM an estimate as well. Only flat extracted timing over both
+levels is taken as the block's timing.
 
 Figures
 -------
+
+Each figure below names the run that gave it. Figures marked as estimates rest on the typical-only
+SRAM view or on the shard's timing model. Setup figures are at SS and hold figures at FF unless the
+row says otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Source
-   * - Die size
+     - Run and source
+   * - Die
      - 456.462 x 679.860 um
-     - Floorplan, fixed at RTL freeze
-   * - Shard outline
-     - 183.222 x 151.200 um die, 181.062 x 149.040 um core, 53% utilization
-     - Floorplan, fixed at RTL freeze
-   * - Cell counts
-     - 43,415 in the top and 34,437 per shard, routed, without fill and taps
-     - Runs top-01 and shard-04
-   * - Insertion delay
-     - 752.5 ps, against a 590 ps limit
-     - Flat timing at SS, runs top-01 and shard-04
+     - top-03, routed database
+   * - Signal pins
+     - 1,073, all on M5
+     - top-03, routed database
+   * - ``core_clk`` pin
+     - (266.220, 0.120) um
+     - top-03, routed database
+   * - PLL keep-out
+     - (268.222, 0) to (308.222, 30.000) um
+     - top-03, routed database
+   * - Insertion, PLL pin to the latest sink
+     - 588.2 ps at SS (limit 590 ps), 418.7 ps at FF
+     - top-03 with shard-07, flat
+   * - Skew over all registers and SRAM clock pins
+     - 85.9 ps at SS (limit 100 ps), 90.2 ps at FF
+     - top-03 with shard-07, flat
+   * - PLL pin to the shard clock pins
+     - 285.7 to 293.3 ps at SS
+     - top-03, final stage
+   * - Top registers
+     - 503.8 to 568.5 ps after the PLL pin at SS
+     - top-03, final stage
+   * - Reference arrival for the port budgets
+     - 542.0 ps at SS, 356.3 ps at FF
+     - top-03, sign-off
    * - Published shard latency
-     - 218 ps, against about 220 ps and at most 240 ps
-     - Run shard-06, extracted, at SS with the late derate, no driver on the pin
-   * - Skew
-     - 147.9 ps, against a 100 ps limit
-     - Flat timing at SS
-   * - SRAM power
-     - 2.29 mW or more each from the typical-only Liberty
-     - Estimate
-   * - Shard power
-     - 25.2 mW in the workload, 16.2 mW of it in the SRAMs
-     - Sign-off of run shard-06
-   * - Chain count and length
-     - 240 chains: 48 of at most 224 flops in the top, 24 of at most 221 in each shard
-     - Stitched layouts
-
-The design is not signed off, and the clock figures above miss their limits.
+     - 234.8 ps with an ideal edge at the pin (210.1 to 280.9 ps), not measured at 60 ps
+     - shard-07
+   * - Published shard latency with ``BUFx4_ASAP7_75t_R`` on the pin
+     - 269.1 ps
+     - shard-07
+   * - Shard SRAM clock pins
+     - 252.7 to 263.9 ps after the shard pin
+     - shard-07
+   * - Placement latencies
+     - 259.2 to 270.5 ps at SS against 235 ps (limit 20 ps)
+     - top-03 with shard-07, flat
+   * - Flat setup, ``func``
+     - -126.9 ps at SS (``scan_in[199]`` into shard 6)
+     - top-03 with shard-07, flat
+   * - Flat setup, ``shift`` and ``capture``
+     - +1,391.6 ps at SS
+     - top-03 with shard-07, flat
+   * - Flat hold
+     - -0.7 ps at FF (``u_spine_2`` to ``u_spine_1``)
+     - top-03 with shard-07, flat
+   * - Hold into shard 0 at the boundary
+     - 8.1 ps at FF (limit 15 ps), the other seven shards 28.4 ps or more
+     - top-03 with shard-07, flat
+   * - Top setup and hold on the shard's model
+     - +97.1 ps and -0.14 ps (estimates)
+     - top-03, sign-off
+   * - Shard setup and hold
+     - +3.8 ps and +5.1 ps (SRAM paths are estimates)
+     - shard-07, sign-off
+   * - Slew over 320 ps
+     - 81 pins in the top, 2 in the shard
+     - top-03 and shard-07, sign-off
+   * - Static IR drop in the shard
+     - 0.42% on ``VDD``, 0.50% on ``VSS`` (limit 0.5%, estimate)
+     - shard-07, sign-off
+   * - Static IR drop in the top
+     - 0.65% on ``VDD``, 0.991% on ``VSS`` (limit 2.5%, estimate without the shards' current)
+     - top-03, sign-off
+   * - Power in the testbench's sustained workload at TT
+     - 26.3 mW per shard (estimate), 11.7 mW for the top with no power counted in the shards
+     - shard-07 and top-03, sign-off
+   * - Least SRAM power
+     - 2.290 mW (estimate)
+     - shard-07
+   * - Scan chains
+     - 48 of at most 224 flops in the top, 24 of at most 221 in each shard
+     - top-03 and shard-07, stitching stages
+   * - Doubled kit cells in the top GDS
+     - 175
+     - top-03, GDS
