@@ -1,4 +1,4 @@
-# ECO on the routed shard: slew, capacitance and hold on extracted parasitics
+# ECO on the routed shard: slew, capacitance, setup and hold on extracted parasitics
 source $::env(PROJECT_ROOT)/flow/common/open_corners.tcl
 source $::env(PROJECT_ROOT)/flow/common/hold_margin.tcl
 source $::env(PROJECT_ROOT)/flow/common/ports.tcl
@@ -27,7 +27,7 @@ puts "eco: before, $before"
 
 # Nothing to mend: the routed database passes on unchanged.
 set hold_floor 5.0
-if {[electrical_count] == 0 && [worst_slack -corner fast -min] >= $hold_floor} {
+if {[electrical_count] == 0 && [worst_slack -corner fast -min] >= $hold_floor && [worst_slack -corner slow -max] >= 0} {
   set summary [open $reports/5_3_eco.txt w]
   puts $summary "before the ECO: $before"
   puts $summary "nothing to repair, no net rerouted"
@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 5
+repair_timing -setup -setup_margin 10 -skip_pin_swap -max_passes 30
 repair_hold core_clk 5
 buffer_bare_inputs
 detailed_placement
