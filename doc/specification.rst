@@ -69,7 +69,7 @@ below adds where each port sits and its budget in ``func``.
      - South, against the west side of the PLL keep-out
      -
    * - ``scan_clk``, ``scan_en``, ``test_mode``, ``rst_n``
-     - South, west of the spine
+     - South, between the spine and the PLL keep-out, just west of ``core_clk``
      -
    * - ``scan_in``, ``scan_out``
      - South
