@@ -28,22 +28,29 @@ step() {
   echo "signoff: $key finished: $status in $((SECONDS - start)) s"
 }
 
-# Layouts and views, eight threads on fixed cores. The top's make starts after the shard's, so
-# that it reads the latency that the shard's views publish.
-step build_peg_shard make --no-print-directory views-peg_shard NUM_CORES=8 FLOW_CPUS=0-7
-step build_damodar_peg make --no-print-directory final-damodar_peg NUM_CORES=8 FLOW_CPUS=0-7 TOP_CPUS=0-7
-for key in build_peg_shard build_damodar_peg; do
-  if [ "$(cut -d' ' -f1 "$out/status/$key")" != pass ]; then
-    tail -n 30 "$out/$key.log"
-    echo "signoff: the layouts could not be built ($key)"
+built() {
+  if [ "$(cut -d' ' -f1 "$out/status/$1")" != pass ]; then
+    tail -n 30 "$out/$1.log"
+    echo "signoff: the layouts could not be built ($1)"
     exit 1
   fi
-done
+}
 
-# The signoff command, the shard's run to its end before the top's. Each empties its own folder,
-# and the top's levels check reads the shard's.
-step peg_shard taskset -c 8-11 signoff run signoff/peg_shard.toml -j 4 --out build/signoff/peg_shard
-step damodar_peg taskset -c 4-11 signoff run signoff/damodar_peg.toml -j 8 --out build/signoff/damodar_peg
+# Layouts and views, eight threads on fixed cores. The top's make starts after the shard's, so
+# that it reads the latency that the shard's views publish. The shard's sign-off, which reads only
+# the shard's files, runs on cores of its own beside the top's build and ends before the top's
+# sign-off starts; no other sign-off of the shard runs meanwhile.
+step build_peg_shard make --no-print-directory views-peg_shard NUM_CORES=8 FLOW_CPUS=0-7
+built build_peg_shard
+step peg_shard taskset -c 8-11 signoff run signoff/peg_shard.toml -j 4 --record --out build/signoff/peg_shard &
+shard_signoff=$!
+step build_damodar_peg make --no-print-directory final-damodar_peg NUM_CORES=8 FLOW_CPUS=0-7 TOP_CPUS=0-7
+wait "$shard_signoff"
+built build_damodar_peg
+
+# The top's signoff command, after the shard's has ended. Each empties its own folder, and the
+# top's levels check reads the shard's.
+step damodar_peg taskset -c 4-11 signoff run signoff/damodar_peg.toml -j 8 --record --out build/signoff/damodar_peg
 
 # the project's own checks
 step scan_sim_peg_shard make --no-print-directory scan-sim-peg_shard SHARD_SCAN_DATABASE=build/peg_shard/6_final.odb

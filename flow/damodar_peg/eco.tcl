@@ -34,7 +34,7 @@ unset_case_analysis $test_controls
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 5
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement
 
 # With only the touched nets' wires removed, the router still laid every net on the new guides,

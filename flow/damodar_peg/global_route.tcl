@@ -41,7 +41,7 @@ set shard_clocks [get_pins u_shard_*/core_clk]
 set_clock_uncertainty -hold $boundary_uncertainty $shard_clocks
 repair_timing -hold -hold_margin 15
 set_clock_uncertainty -hold $hold_uncertainty $shard_clocks
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 set_case_analysis 0 $test_controls
 estimate_parasitics -global_routing

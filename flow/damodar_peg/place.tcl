@@ -60,18 +60,20 @@ global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DE
 
 # Wires are held to 100 um between buffers. In top-03 a BUFx6f drove 174 um of M2 and M3 to one
 # load, which passed global routing with a 20% slew margin and read 470 ps extracted, against 320.
+# Buffers on wires over a shard land up to 90 um from the nearest row, so legalization may move a
+# cell 108 um (the default 27 um stopped on one such buffer with DPL-0036).
 # Repair leaves nets under case analysis alone, so the test controls, which span the die to every
 # shard, are freed for it and held again afterwards.
 set test_controls [get_ports {test_mode scan_en}]
 unset_case_analysis $test_controls
 estimate_parasitics -placement
 repair_design -max_wire_length 100
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 
 # A second round mends the slew of long wires whose buffers legalization moved.
 estimate_parasitics -placement
 repair_design -max_wire_length 100
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 set_case_analysis 0 $test_controls
 check_placement -verbose
 

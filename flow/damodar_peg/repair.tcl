@@ -59,10 +59,10 @@ set cells_before [llength [$block getInsts]]
 repair_design -max_wire_length 100
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 set_case_analysis 0 $test_controls
 estimate_parasitics -placement

@@ -111,7 +111,7 @@ set test_controls [get_ports {test_mode scan_en}]
 unset_case_analysis $test_controls
 estimate_parasitics -placement
 repair_design -max_wire_length 100
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 set_case_analysis 0 $test_controls
 check_placement -verbose
 
