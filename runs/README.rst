@@ -82,6 +82,14 @@ placer's routing estimate, since nothing is routed yet.
      - 0
      - 0
      - 14,833
+   * - :doc:`shard-08`
+     - routed, ECO, SIGNOFF PASS
+     - +21.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 14,938 (global route, before the ECO)
 
 All runs are of peg_shard. WNS and TNS are those of functional mode. Routed rows give sign-off's
 extracted figures (setup at SS, hold at FF), overflow from global routing and DRC from the router's
