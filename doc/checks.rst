@@ -35,8 +35,10 @@ non-zero on a miss or on a figure that it cannot compute, and each has a bad cas
      - ``make flat-timing``
      - Both levels' final netlists linked, the top's SPEF and each shard copy's SPEF read by
        path, at SS and FF in every mode: setup, hold, hold at every shard boundary (15 ps at FF),
-       insertion (590 ps), skew over all core_clk registers and SRAM clock pins (100 ps), and
-       each placement's mean latency against the published one (20 ps)
+       insertion (590 ps), skew over all core_clk registers and SRAM clock pins (100 ps),
+       each placement's mean latency against the published one (20 ps), counted from the shard's
+       clock pin as the shard counts it, and the transition at each shard's clock pin against the
+       60 ps at which the latency is published
      - ``make test-targets``: six faulty figure sets, and a session without parasitics
    * - Floorplan rules
      - ``make check-peg_shard``, ``make check-damodar_peg``
@@ -48,7 +50,8 @@ chains' connections, their inversion, the scan clock path through ``clock_mux`` 
 gates, and ``scan_en``. Shift timing at 100 MHz is judged by sign-off in the ``shift`` mode.
 
 Hold cells are the kit's hold cells (HB*) and the buffers that repair names ``hold*``. The
-utilization target is 53% when the outline is derived. After the clock tree and repair the
+outline is frozen, and the floorplan check fails a die other than 183.222 x 151.200 um and a
+netlist that fills more than 53.5% of the frozen core. After the clock tree and repair the target
 check allows up to 58%, the ceiling of the floorplan check.
 
 CI runs the reset simulation, the scan simulation of the stitched shard and every bad case.
