@@ -79,9 +79,9 @@ in ``make signoff``. A row marked partly has a part that no run reaches.
        their mean, placements within 5 ps, top registers within 20 ps of the shard span. This gives
        580 ps of insertion and 90 ps of skew.
      - ``make flat-timing`` (in ``make signoff``): insertion, skew and each placement's mean
-       latency against the published one, at SS and FF. Covered, but not yet met. In run top-03
-       insertion (588.2 ps) and skew (85.9 ps) passed, and the placement latencies (259 to 271 ps
-       against 235 ps, on the earlier terms) did not.
+       latency against the published one, at SS and FF. Covered, but not yet met. In run top-04
+       skew (75.2 ps) and the placement latencies (270.3 to 274.2 ps against 272.7 ps) passed, and
+       insertion (609.2 ps) did not, because shard-08 publishes 272.7 ps against 240 ps.
    * - R6
      - Bumps 100 um apart per rail could not hold the top's drop. Scaled from measured ASAP7 grids,
        the SRAMs alone gave 2.3% to 3.9%. The SRAM Liberty also gives about 2.3 mW at 800 MHz,
@@ -91,9 +91,9 @@ in ``make signoff``. A row marked partly has a part that no run reaches.
        shared as 0.5% in the shard and 2.5% at the top. Each SRAM counts at least 2.0 mW.
      - ``signoff`` ir at both levels, with the bumps that ``make bumps-damodar_peg`` writes, and
        the SRAM power check of ``make targets-peg_shard`` (each SRAM at 2.0 mW or more). The drop
-       passed in runs shard-07 (0.42% and 0.50% against 0.5%) and top-03 (0.991% against 2.5%),
-       and the least SRAM power in run shard-07 was 2.290 mW, an estimate from the typical-only
-       view.
+       passed in runs shard-08 (0.426% and 0.367% against 0.5%) and top-04 (1.358% and 1.058%
+       against 2.5%, with every shard's current), and the least SRAM power in run shard-08 was
+       2.290 mW, an estimate from the typical-only view.
    * - R7
      - The 18-cycle latency ignored the even-slot issue. A quote reaching issue on the odd parity
        took 19 cycles and left no margin.

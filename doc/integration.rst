@@ -7,8 +7,9 @@ runs on one functional clock, ``core_clk`` at 800 MHz, taken from the chip's PLL
 four of these blocks to cover 8,192 symbols. The ports, words and behaviour are given in
 *Damodar-PEG interface*, and the structure, floorplan and clocking in *Damodar-PEG specification*.
 
-The block has been routed to GDS as run top-03, built on the views of shard run shard-07. It is not
-signed off. These notes describe that layout, and each measured figure names the run that gave
+The block has been routed to GDS as run top-04, built on the views of shard run shard-08, in the
+closing run of release 1.0. The shard is signed off and the top is not (clock and data slew stay
+open, see the README's Status). These notes describe that layout, and each measured figure names the run that gave
 it. The Figures section at the end collects them all, so that a later run can replace them in one
 place.
 
@@ -78,7 +79,8 @@ PLL pin and keep-out
 
 The chip's PLL sits in a keep-out of 40 x 30 um on the south edge of the block, from
 (268.222, 0) to (308.222, 30.000) um, which starts 10 um east of the spine. The block places no
-cells there and routes nothing on M1 to M7 inside it. In the database of run top-03 the keep-out is
+cells there and routes nothing on M1 to M7 inside it. In the database of run top-03 (the same
+keep-out script built top-04) the keep-out is
 a placement blockage and a routing obstruction on M1 to M7 of that rectangle.
 
 The ``core_clk`` pin is the PLL pin. Its centre is at (266.220, 0.120) um, 2.0 um west of the
@@ -99,9 +101,10 @@ latency.
 
 The insertion delay from the PLL pin to the latest register or SRAM clock pin must be at most
 590 ps at SS, and the skew over all of them at most 100 ps, both measured in flat extracted timing
-over the top and its shards. In flat timing of run top-03 on shard-07 the insertion was 588.2 ps
-and the skew 85.9 ps at SS. The eight shard clock pins saw the clock 285.7 to 293.3 ps after the
-PLL pin at SS (final stage of run top-03).
+over the top and its shards. In flat timing of run top-04 on shard-08 the insertion was 609.2 ps,
+which misses the limit, and the skew 75.2 ps at SS. The eight shard clock pins saw the clock 290.9
+to 300.4 ps after the PLL pin at SS (final stage of run top-04), with a transition of 78.3 to
+102.9 ps at the pins' loads in flat timing, against the 60 ps that the shard assumes.
 
 Arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -109,13 +112,14 @@ Arrival at the port registers
 The port budgets below count from the clock arrival at one reference register of the top. That
 register is the one whose arrival, taken midway between early and late, lies nearest the mean over
 all the top's registers, and the constraints pick it in each timing session. In the sign-off of
-run top-03 the reference was ``g_return[7].u_return_link.data[1][87]`` at SS, clocked 542.0 ps
-after the ``core_clk`` pin, and ``g_return[6].u_return_link.data[1][8]`` at FF, clocked 356.3 ps
-after it. All the top's registers, the port registers among them, were clocked 503.8 to 568.5 ps
-after the pin at SS (final stage of run top-03).
+run top-04 the reference was ``u_egress_arbiter.entry[1][565]`` at SS and
+``g_return[6].u_return_link.data[1][9]`` at FF, and sign-off read the mean clock arrival at the
+port registers as 544.3 ps after the ``core_clk`` pin at SS and 355.8 ps at FF. All the top's
+registers, the port registers among them, were clocked 535.5 to 610.5 ps after the pin at SS
+(final stage of run top-04), and the port registers lay within 44.6 ps of their mean.
 
 The chip must balance its feed handlers, gateway and cross consumer against this arrival. For
-example, if a feed handler's launching register is clocked 542 ps after the PLL pin at SS, its quote
+example, if a feed handler's launching register is clocked 544 ps after the PLL pin at SS, its quote
 may take up to 500 ps from that edge to reach the quote pins.
 
 Published shard latency
@@ -129,12 +133,12 @@ inputs, and any tool that reads the views holds the slew at the pins to what the
 fast view is characterized with 20 ps at the data inputs to give the shard's earliest internal
 arrivals for hold.
 
-Run shard-07 published 234.8 ps over 5,304 sinks (earliest 210.1 ps, latest 280.9 ps), with an
-ideal edge at the pin, because its views were written before the pin transitions were stated. Its
-views carry no ``max_transition``, and the latency at the 60 ps transition has not been measured.
+Run shard-08 published 272.7 ps over 5,304 sinks (earliest 248.1 ps, latest 301.6 ps) at the
+60 ps transition, which misses the specification's 240 ps. The arrival at the loads of the pin was
+11.0 ps. The seven SRAM clock pins saw the clock 257.4 to 301.6 ps after the shard pin.
 Flat timing must match the published latency within 20 ps at all eight placements. In flat timing
-of run top-03 on shard-07 the placements read 259.2 to 270.5 ps at SS against 235 ps, counted from
-the output of the top cell that drives each pin, which misses this limit.
+of run top-04 on shard-08 the placements read 270.3 to 274.2 ps at SS against 272.7 ps, counted
+from the shard pin on the same terms as the published figure.
 
 Port budgets
 ------------
@@ -186,7 +190,7 @@ Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.63 V in the SS views. The shards'
-M6 straps join M7 straps of the top, which join a mesh on M8 and M9. In the database of run top-03
+M6 straps join M7 straps of the top, which join a mesh on M8 and M9. In the database of run top-04
 each net has straps of 1.6 um every 10 um, horizontal on M8 and vertical on M9, with the ``VSS``
 straps 5 um from the ``VDD`` straps (67 M8 and 45 M9 straps per net). The top's database has no
 supply terminals, and the LEF abstract gives ``VDD`` and ``VSS`` as pins of their M8 and M9 straps.
@@ -201,11 +205,11 @@ The static drop limit is 3% per rail, counted from the bumps. The drops of the t
 the limit is shared as 0.5% inside each shard and 2.5% in the top, from the bumps to the shard
 pins. Both analyses take the power of the cells from the testbench's sustained workload at TT. The
 limit assumes 2.0 mW per SRAM at full load, and the shard's analysis takes each SRAM's power from
-its typical-only Liberty view, which gave at least 2.290 mW in run shard-07. In that run the
-shard's drop was 0.42% on ``VDD`` and 0.50% on ``VSS``, fed at its M6 pins. In run top-03 the
-top's drop was 0.65% on ``VDD`` and 0.991% on ``VSS``. Note that the top's analysis drew no current
-in the shards, because the shard's Liberty states no power. The top's figure therefore leaves out
-most of the load and is an estimate.
+its typical-only Liberty view, which gave at least 2.290 mW in run shard-08. In that run the
+shard's drop was 0.426% on ``VDD`` and 0.367% on ``VSS``, fed at its M6 pins. In run top-04 the
+top's drop was 1.358% on ``VDD`` and 1.058% on ``VSS``, with each shard drawing the 27.3 mW of its
+own run (231.3 mW for the block in the sustained workload). Both figures rest on the typical-only
+SRAM view and are estimates.
 
 Reset
 -----
@@ -251,7 +255,7 @@ In each chain the scan input of a flop takes the inverted output of the flop bef
 inverts at every flop and a chain with an odd number of flops shifts out the complement of what went
 in. The flow writes the order of each level's chains to ``scan_chains.txt`` in that level's build
 folder, which is not part of the hand-off. The scan shift simulation shifted a pattern through all
-240 chains of the routed netlists of runs top-03 and shard-07.
+240 chains of the routed netlists of runs top-04 and shard-08.
 
 Views
 -----
@@ -259,9 +263,8 @@ Views
 ``make handoff`` builds both levels and then writes the views below into ``build/handoff/``. None of
 them is committed. It stops when the flat timing reports are missing, unless
 ``HANDOFF_WITHOUT_FLAT=1`` is given, and then the hand-off holds no timing across both levels. The
-hand-off has not been built from runs shard-07 and top-03. The shard's datasheet step needs the
-arrival at the clock pin's loads in the shard's latency report, which run shard-07 does not write,
-and it checks the ``max_transition`` on the shard's inputs, which the views of run shard-07 lack.
+hand-off of release 1.0 was built by ``make handoff`` on the closing run's databases (runs top-04
+and shard-08).
 
 .. list-table::
    :header-rows: 1
@@ -325,14 +328,15 @@ layout. The SRAMs are present only as LEF and Liberty views, and a real SRAM lay
 cell's place in the chip's GDS. The top GDS holds 175 of the kit's cells twice, identical copies
 taken from the kit's GDS and again from the shard's GDS. The copies coincide and add no geometry,
 but they make the file larger. The shard GDS has no such copies. We counted both with the same
-count that the hand-off's GDS check makes, on the layouts of runs top-03 and shard-07.
+count that the hand-off's GDS check makes, on the layouts of runs top-03 and shard-07; the
+layouts of release 1.0 were not counted again here.
 
 The LEF abstract's obstructions on M1 to M7 cover the whole die. The chip can route over the block
 only on M8 and M9, between the block's straps.
 
 Both SPEF files of the top come from the kit's single RC rule set, and the slow and the fast file
-hold the same parasitics. The same holds for the shard's three files (those of run shard-07 differ
-only in their date line). Corner differences come from the cells alone.
+hold the same parasitics. The same holds for the shard's three files (those of run shard-07
+differed only in their date line). Corner differences come from the cells alone.
 
 The top's Liberty models are written in ``func`` only, from the top's cells, the shard's
 timing model and the SRAM's view. An arc that passes through a shard rests on that model and is an
@@ -355,79 +359,82 @@ row says otherwise.
      - Run and source
    * - Die
      - 456.462 x 679.860 um
-     - top-03, routed database
+     - top-03, routed database (same scripts in top-04)
    * - Signal pins
      - 1,073, all on M5
-     - top-03, routed database
+     - top-03, routed database (same scripts in top-04)
    * - ``core_clk`` pin
      - (266.220, 0.120) um
-     - top-03, routed database
+     - top-03, routed database (same scripts in top-04)
    * - PLL keep-out
      - (268.222, 0) to (308.222, 30.000) um
-     - top-03, routed database
+     - top-03, routed database (same scripts in top-04)
    * - Insertion, PLL pin to the latest sink
-     - 588.2 ps at SS (limit 590 ps), 418.7 ps at FF
-     - top-03 with shard-07, flat
+     - 609.2 ps at SS (limit 590 ps, missed), 440.9 ps at FF
+     - top-04 with shard-08, flat
    * - Skew over all registers and SRAM clock pins
-     - 85.9 ps at SS (limit 100 ps), 90.2 ps at FF
-     - top-03 with shard-07, flat
+     - 75.2 ps at SS (limit 100 ps), 88.0 ps at FF
+     - top-04 with shard-08, flat
    * - PLL pin to the shard clock pins
-     - 285.7 to 293.3 ps at SS
-     - top-03, final stage
+     - 290.9 to 300.4 ps at SS
+     - top-04, final stage
+   * - Clock transition at the shard pins
+     - 78.3 to 102.9 ps at SS (60 ps assumed by the shard, missed)
+     - top-04 with shard-08, flat
    * - Top registers
-     - 503.8 to 568.5 ps after the PLL pin at SS
-     - top-03, final stage
-   * - Reference arrival for the port budgets
-     - 542.0 ps at SS, 356.3 ps at FF
-     - top-03, sign-off
+     - 535.5 to 610.5 ps after the PLL pin at SS
+     - top-04, final stage
+   * - Mean arrival at the port registers
+     - 544.3 ps at SS, 355.8 ps at FF
+     - top-04, sign-off
    * - Published shard latency
-     - 234.8 ps with an ideal edge at the pin (210.1 to 280.9 ps), not measured at 60 ps
-     - shard-07
-   * - Published shard latency with ``BUFx4_ASAP7_75t_R`` on the pin
-     - 269.1 ps
-     - shard-07
+     - 272.7 ps at a 60 ps pin transition (248.1 to 301.6 ps), limit 240 ps
+     - shard-08
    * - Shard SRAM clock pins
-     - 252.7 to 263.9 ps after the shard pin
-     - shard-07
+     - 257.4 to 301.6 ps after the shard pin
+     - shard-08
    * - Placement latencies
-     - 259.2 to 270.5 ps at SS against 235 ps (limit 20 ps)
-     - top-03 with shard-07, flat
+     - 270.3 to 274.2 ps at SS against 272.7 ps (limit 20 ps)
+     - top-04 with shard-08, flat
    * - Flat setup, ``func``
-     - -126.9 ps at SS (``scan_in[199]`` into shard 6)
-     - top-03 with shard-07, flat
+     - +21.1 ps at SS (inside shard 1)
+     - top-04 with shard-08, flat
    * - Flat setup, ``shift`` and ``capture``
-     - +1,391.6 ps at SS
-     - top-03 with shard-07, flat
+     - +1,355.7 ps at SS
+     - top-04 with shard-08, flat
    * - Flat hold
-     - -0.7 ps at FF (``u_spine_2`` to ``u_spine_1``)
-     - top-03 with shard-07, flat
+     - +3.8 ps at FF (``g_return[1]`` into the egress arbiter)
+     - top-04 with shard-08, flat
    * - Hold into shard 0 at the boundary
-     - 8.1 ps at FF (limit 15 ps), the other seven shards 28.4 ps or more
-     - top-03 with shard-07, flat
+     - 17.3 ps at FF (limit 15 ps), the other seven shards 32.9 ps or more
+     - top-04 with shard-08, flat
    * - Top setup and hold on the shard's model
-     - +97.1 ps and -0.14 ps (estimates)
-     - top-03, sign-off
+     - +33.8 ps and +3.7 ps (estimates)
+     - top-04, sign-off
    * - Shard setup and hold
-     - +3.8 ps and +5.1 ps (SRAM paths are estimates)
-     - shard-07, sign-off
+     - +21.1 ps and +7.2 ps (SRAM paths are estimates)
+     - shard-08, sign-off
    * - Slew over 320 ps
-     - 81 pins in the top, 2 in the shard
-     - top-03 and shard-07, sign-off
+     - 2 pins in the top, none in the shard
+     - top-04 and shard-08, sign-off
+   * - Clock slew over 60 ps at TT
+     - 11 register clock pins in the top (70.4 ps), none in the shard (44.7 ps)
+     - top-04 and shard-08, sign-off
    * - Static IR drop in the shard
-     - 0.42% on ``VDD``, 0.50% on ``VSS`` (limit 0.5%, estimate)
-     - shard-07, sign-off
+     - 0.426% on ``VDD``, 0.367% on ``VSS`` (limit 0.5%, estimate)
+     - shard-08, sign-off
    * - Static IR drop in the top
-     - 0.65% on ``VDD``, 0.991% on ``VSS`` (limit 2.5%, estimate without the shards' current)
-     - top-03, sign-off
+     - 1.358% on ``VDD``, 1.058% on ``VSS`` (limit 2.5%, estimate)
+     - top-04, sign-off
    * - Power in the testbench's sustained workload at TT
-     - 26.3 mW per shard (estimate), 11.7 mW for the top with no power counted in the shards
-     - shard-07 and top-03, sign-off
+     - 27.3 mW per shard, 231.3 mW for the block (estimates)
+     - shard-08 and top-04, sign-off
    * - Least SRAM power
      - 2.290 mW (estimate)
-     - shard-07
+     - shard-08
    * - Scan chains
      - 48 of at most 224 flops in the top, 24 of at most 221 in each shard
-     - top-03 and shard-07, stitching stages
+     - top-04 and shard-08, stitching stages
    * - Doubled kit cells in the top GDS
      - 175
      - top-03, GDS

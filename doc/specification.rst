@@ -705,10 +705,12 @@ Once the tree stands, the stage measures the mean arrival of each leaf with plac
 puts delay buffers ahead of each early leaf, as many as bring its mean to 15 ps below the 95th
 percentile of the leaf means. The latest 5% of leaves are left as they are, so that a few far
 leaves do not pull the whole shard late. The chains are then reordered leaf by leaf (section
-Test). In run shard-07 the tree had 515 leaves (443 clock gates from the 62 of synthesis, 65
-buffers over 698 free registers and 7 SRAM leaves), 52 branches and 772 delay buffers. Its leaf
-means ran from 240.3 to 324.4 ps before balancing (median 257.3 ps, 95th percentile 305.2 ps), so
-the target was 290.2 ps.
+Test). In run shard-08 the tree had 516 leaves (384 of them copies of the 62 clock gates of
+synthesis), 53 branches and 1,261 delay buffers. Its leaf means ran from 235.3 to 344.7 ps before
+balancing (median 255.2 ps, 95th percentile 324.7 ps), so the target was 309.7 ps. Because the
+port buffers now stand at their pins, placement pushed two quadrant buffers 47 and 19 um out of
+the SRAM channels, which spread the leaf means and so the padding (772 delay buffers in run
+shard-07).
 
 Published latency and the shard pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -718,8 +720,9 @@ its ``core_clk`` pin, at SS, extracted, with a 60 ps transition at the pin. The 
 measures it on the routed shard and writes it beside the arrival at the pin's loads (the
 root's input). The top's clock tree stage reads both from there, so the top is always balanced to
 the shard that it is built with. The published figure of each shard run is recorded with the run.
-Run shard-07 published 234.8 ps, measured with an ideal edge at the pin before the pin transition
-was stated.
+Run shard-08 published 272.7 ps (earliest sink 248.1 ps, latest 301.6 ps) with the arrival at the
+pin's loads at 11.0 ps. Run shard-07 had published 234.8 ps, measured with an ideal edge at the pin
+before the pin transition was stated.
 
 The shard's constraints state the transitions that the top guarantees at the shard's pins: 60 ps
 at ``core_clk`` and 100 ps at each data input. The shard's sign-off timing keeps a
@@ -752,33 +755,32 @@ unless the table says otherwise.
      - Measured
    * - PLL pin to each shard clock pin
      - At most 320 ps, the eight pins within 10 ps of each other
-     - 285.7 to 293.3 ps (run top-03, final stage)
+     - 290.9 to 300.4 ps (run top-04, final stage)
    * - Published shard latency
      - About 220 ps, at most 240 ps
-     - Not yet measured at the 60 ps pin transition
+     - 272.7 ps at the 60 ps pin transition: missed (run shard-08)
    * - Shard sinks around the shard's own mean
      - Within 20 ps either way
-     - 210.1 to 280.9 ps about a mean of 234.8 ps, so 24.7 ps early and 46.1 ps late: missed (run
-       shard-07, with an ideal edge at the pin)
+     - 248.1 to 301.6 ps about a mean of 272.7 ps, so 24.6 ps early and 28.9 ps late: missed (run
+       shard-08)
    * - Each placement's mean against the published latency
      - Within 5 ps by design (20 ps is the specification's limit)
-     - Not yet measured on these terms. Run top-03 read 259.2 to 270.5 ps against 235 ps, counted
-       from the output of the top cell that drives the pin.
+     - 270.3 to 274.2 ps against 272.7 ps, so within 2.4 ps (runs top-04 and shard-08, flat)
    * - Top registers
      - Inside the span of all shard sinks, widened by 20 ps at each end
      - Not reported separately. The skew below covers it.
    * - Insertion, PLL pin to the latest sink
      - 320 + 240 + 20 = 580 ps, under 590 ps
-     - 588.2 ps (run top-03)
+     - 609.2 ps: missed, because the published latency is 32.7 ps over its 240 ps (run top-04)
    * - Skew over all ``core_clk`` registers and SRAM clock pins
      - 50 + 2 x 20 = 90 ps, under 100 ps
-     - 85.9 ps (run top-03)
+     - 75.2 ps (run top-04)
 
 The 320 ps for the shard pins is what the 590 ps insertion limit leaves after the largest
 published latency, the 20 ps spread and 10 ps of margin. The nine cells from the PLL pin took
-about 32 ps each with their wires in run top-03, 290 ps in all. All taps have the same cells on the
-same lengths, so the spread of the eight pins comes only from how their wires are routed (7.6 ps
-in run top-03). The published
+about 32 ps each with their wires in run top-03, 290 ps in all (291 to 300 ps in run top-04). All
+taps have the same cells on the same lengths, so the spread of the eight pins comes only from how
+their wires are routed (7.6 ps in run top-03, 9.6 ps in run top-04). The published
 latency is set by the shard's four cells and by the balancing, which pads early leaves to 15 ps
 below the latest 5%.
 

@@ -91,6 +91,9 @@ placer's routing estimate, since nothing is routed yet.
      - 0
      - 14,938 (global route, before the ECO)
 
+The closing run's ``make signoff`` at commit f812688 built run shard-08 again on a new machine,
+with the same flow inputs, and gave the same figures and the same sign-off verdict.
+
 All runs are of peg_shard. WNS and TNS are those of functional mode. Routed rows give sign-off's
 extracted figures (setup at SS, hold at FF), overflow from global routing and DRC from the router's
 checker; their area is the design area that the flow reports. Shift and capture mode
@@ -103,3 +106,61 @@ propagated clocks and times the slow corner alone.
 
 The picture shows the placed shard of run shard-02, made by ``make picture-peg_shard``. The
 seven SRAMs stand along the north edge with the pins on the east edge.
+
+Top runs
+--------
+
+Setup at SS and hold at FF as the top's sign-off reads them on the shard's timing model, and
+flat over both levels where ``make flat-timing`` ran. The area is the die that sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`top-01`
+     - routed, signed off with misses
+     - +62.0 (flat -151.8)
+     - 0
+     - -17.4
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`top-02`
+     - global route
+     - +97.3
+     - 0
+     - +9.6
+     - 0
+     - not routed
+     - not recorded
+   * - :doc:`top-03`
+     - routed, signed off with misses
+     - +97.1 (flat -126.9)
+     - 0
+     - -0.14 (flat -0.7)
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`top-04`
+     - routed, SIGNOFF OPEN (clocks, electrical)
+     - +33.8 (flat +21.1)
+     - 0
+     - +3.7 (flat +3.8)
+     - 0
+     - 0
+     - 310,330
+
+Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build.
+
+.. image:: damodar_peg_routed.png
+   :width: 300
+
+The picture shows the routed top of run top-04, the closing run, made by the final stage of
+``make final-damodar_peg``.

@@ -4,39 +4,41 @@ Damodar-PEG is the peg repricer of a dark-pool matching chip, which forms the na
 
 ![Routed layout of Damodar-PEG](runs/damodar_peg_routed.png)
 
-The picture shows the routed top of run top-03, with the eight shards as blocks, made by the final stage of `make final-damodar_peg`.
+The picture shows the routed top of run top-04, the closing run, with the eight shards as blocks, made by the final stage of `make final-damodar_peg`.
 
 The folder doc/ holds the specification, the interface, the design review, the integration notes and the project's own checks. The folder runs/ holds the run records.
 
 ## Targets
 
-Timing targets hold at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF, in flat extracted timing.
+Every figure below comes from the closing run: `make signoff` on a clean clone of commit f812688, which built run shard-08 and run top-04 from RTL and ran the sign-off of both. Timing holds at SS (0.63 V, 100 C) with 5% OCV and hold also at FF. Figures marked flat come from `make flat-timing` on the sign-off netlists and SPEF of both levels. Paths that touch the SRAM rest on its typical-only view and are estimates.
 
-| Target | Limit | Measured |
+| Target | Limit | Measured (closing run) |
 | --- | --- | --- |
-| core_clk | 800 MHz | setup +21.9 ps in the shard (run shard-06, sign-off, SS, extracted); top on its own with shard views +62.0 ps; flat across both levels -151.8 ps on a chain-end input (scan_in[202] to shard 6), see the flat timing excerpt of run top-01 |
-| Scan shift | 100 MHz from a south-edge pin | shift mode setup +5.6 ns in the shard (sign-off, run shard-06); flat +1,347.7 ps at SS (runs top-01, shard-04) |
-| Scan chains | full scan, at most 300 flops per chain | shard 24 chains of at most 221 flops, top 48 of at most 224; all 240 chains shift a pattern through on the routed netlists of runs top-01 and shard-04, and shard-06's 24 chains, reordered by clock leaf, on its own (scan shift simulation) |
-| Clock gating | used | 62 gates in the shard's netlist, copied by its clock tree into 443 leaf gates; 79 in the top |
-| Setup uncertainty | 40 ps | in every SDC and judged by sign-off |
-| Hold uncertainty | 8 ps | in every SDC and judged by sign-off |
-| Quote, order and cross budgets | 500, 680 and 560 ps | in the top's SDC and judged by sign-off |
-| Quote at pin to cross at pin, no contention (`quote_to_cross_cycles`) | at most 19 cycles | 18 cycles in every row at both parities (bench, RTL and gate level) |
+| core_clk | 800 MHz | shard setup +21.1 ps (shard-08, sign-off); top setup +33.8 ps on the shard's timing model (top-04, sign-off); flat +21.1 ps at SS (inside shard 1), setup met in every mode and corner |
+| Hold | met at FF | shard +7.2 ps, top +3.7 ps (sign-off); flat +3.8 ps at FF, met in every mode |
+| Scan shift | 100 MHz from a south-edge pin | shift mode setup +1,355.7 ps at the top, +4.9 ns on the chain-end inputs (top-04, sign-off) |
+| Scan chains | full scan, at most 300 flops per chain | shard 24 chains of at most 221 flops, top 48 of at most 224; all 240 chains shift a pattern through on the routed netlists of both levels (scan shift simulation) |
+| Clock gating | used | 62 gates in the shard's netlist, copied by its tree into 384 leaf gates (shard-08); 79 in the top |
+| Setup and hold uncertainty | 40 ps and 8 ps | in every SDC and judged by sign-off |
+| Quote, order and cross budgets | 500, 680 and 560 ps | in the top's SDC and judged by sign-off; port register skew 44.6 ps at SS (limit 62.5) |
+| Quote at pin to cross at pin, no contention (`quote_to_cross_cycles`) | at most 19 cycles | 18 cycles (bench, in both sign-offs) |
 | Same-symbol event spacing (`same_symbol_spacing_cycles`) | at most 4 cycles | 2 cycles (bench) |
 | Sustained throughput (`events_per_kcycle`) | at least 3,990 events per 1,000 cycles | 3,994 (bench) |
-| Skew over all core_clk flops and SRAM clock pins, flat | 100 ps | 147.9 ps at SS: missed (runs top-01 and shard-04; not measured on the later shards) |
-| Insertion delay from the PLL pin | at most 590 ps | 752.5 ps at SS: missed (runs top-01 and shard-04) |
-| Shard clock pins from the PLL pin | at most 320 ps, within 10 ps | 335.8 to 359.4 ps: missed (run top-01, final stage report) |
-| Published shard latency | about 220 ps, at most 240 ps | 218.1 ps (run shard-06, extracted, SS, no driver on the pin); 252.6 ps with the constraints' BUFx4 driving the pin |
-| Flat timing against the published latency, all eight placements | within 20 ps | 317.2 to 331.5 ps against 290 ps: missed (runs top-01 and shard-04) |
-| Hold at every shard boundary | 15 ps at FF, flat | 3.7 ps into shard 0 and 11.9 ps into shard 1 at FF: missed; the other six pass (runs top-01 and shard-04) |
-| Hold buffers | under 10% of cell area | shard 3.63% (run shard-06); top and 8 shards 7.92%, the top's own cells 11.65% (run top-01); 5.6% of the top's own cells after repair in run top-02, not routed |
-| SLVT cells | at most 28% of cells | shard 13.29% (run shard-06), top and 8 shards 11.55% (run top-01) |
-| Shard utilization | 53% | 52.9% at the outline, 54.51% routed (run shard-06) |
+| Insertion delay from the PLL pin | at most 590 ps | 609.2 ps at SS, flat: missed, because the shard publishes 272.7 ps where 240 ps was budgeted |
+| Skew over all core_clk flops and SRAM clock pins | 100 ps | 75.2 ps at SS and 88.0 ps at FF, flat |
+| Shard clock pins from the PLL pin | at most 320 ps, within 10 ps | 290.9 to 300.4 ps, spread 9.6 ps (top-04, final stage) |
+| Published shard latency | about 220 ps, at most 240 ps | 272.7 ps at the 60 ps pin transition: missed (shard-08) |
+| Flat latency of each placement against the published one | within 20 ps | 270.3 to 274.2 ps against 272.7 ps at SS, flat |
+| Hold at every shard boundary | 15 ps at FF, flat | 17.3 ps into shard 0 at FF, the other seven 32.9 ps or more, flat |
+| Clock slew | 60 ps | shard 44.7 ps; top 70.4 ps on 11 return-link clock pins, and the shard clock pins at 72.4 and 66.2 ps: missed (top-04) |
+| Data slew | 320 ps | shard passes; two top pins at 333.1 and 326.4 ps: missed (top-04) |
+| Hold buffers | under 10% of cell area | shard 5.48%, top 8.39% of its own cells, top and 8 shards 5.96% (targets check, closing run) |
+| SLVT cells | at most 28% of cells | shard 12.34%, top 6.53%, top and 8 shards 11.51% (targets check) |
+| Shard utilization | 53% | 52.9% at the outline, 55.38% routed (shard-08) |
+| Frozen outlines | shard 27,565 to 27,842 um2, top at most 310,400 um2 | shard 27,703 um2, top 310,330 um2 (both sign-offs) |
 | SRAM power | 2.0 mW or more each | at least 2.290 mW (typical-only SRAM view, an estimate) |
-| Static IR drop per rail, with 2.0 mW per SRAM | 3% at the bumps, 0.5% in a shard | top passes with the plan's bumps (run top-01); shard 0.765% on VDD: missed (run shard-06) |
-
-Figures marked flat come from `make flat-timing` on the sign-off runs' netlists and SPEF. Paths that touch the SRAM rest on its typical-only view and are estimates.
+| Static IR drop per rail | 0.5% in a shard, 2.5% in the top | shard 0.426% on VDD and 0.367% on VSS; top 1.358% and 1.058% with every shard's current (both sign-offs, estimates) |
+| DRC | no class of error beyond a stock block's | 0 at both levels (sign-off) |
 
 ## Build
 
@@ -44,6 +46,8 @@ Figures marked flat come from `make flat-timing` on the sign-off runs' netlists 
 | --- | --- |
 | `make views-peg_shard` | The shard from RTL to routed database, GDS, LEF and Liberty at SS, FF and TT (each corner written in a session of its own) |
 | `make final-damodar_peg` | The top from RTL to routed database and GDS, with the shard's views and GDS |
+| `make` or `make handoff` | Both levels built as needed, then the hand-off views in build/handoff/ (integration notes, Views) |
+| `make flat-timing` | Flat timing across the top and its eight shards at SS and FF in every mode, on the sign-off netlists and SPEF |
 | `make signoff` | Both levels rebuilt, `signoff` on the shard and then the top, and the project's own checks (Project checks); takes hours, not in CI |
 | `make model` | The Murphi models of the spine link and the shard's read-update loop (not in CI) |
 
@@ -75,6 +79,13 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 
 ## Status
 
-The design is not signed off. Run shard-07 is routed to GDS with its views; `signoff` gives SIGNOFF OPEN on one item, one net over the slew limit (two pins at 340 and 343 ps against 320). Its static drop is now 0.42% on VDD and 0.50% on VSS, and it publishes 235 ps. Run top-03, on shard-07's views, is routed to GDS and passed 26 sign-off checks including DRC and LVS; slew (81 pins), one hold endpoint (-0.14 ps at FF) and levels are open. The shard pins see the clock at 286 to 293 ps, and flat timing meets insertion (588.2 ps) and skew (85.9 ps) but misses chain-end setup into shard 6 (-126.9 ps), boundary hold into shard 0 and the placement latencies (259 to 271 ps against 235). Run records and figures are in runs/ (shard-07, top-03); the figures in the Targets table above predate them where they name earlier runs. An ECO stage on the routed top (`make eco-damodar_peg`) is written but has not been run to the end.
+Release 1.0 is the commit tagged `v1.0`, and the design is not signed off. Its figures come from one closing run, `make signoff` on a clean clone of commit f812688, which built runs shard-08 and top-04; the release commit differs from f812688 only in documents, run records and signoff/pending.
+
+- The shard (shard-08) is signed off: SIGNOFF PASS, 28 checks passed.
+- The top (top-04) is open. The make's own sign-off ended in SIGNOFF FAIL, because signoff/pending still held a row for slack, which passed, and had no row for clock slew. A second `signoff run` on the same databases with the release's pending list gave SIGNOFF OPEN: 28 passed, open clocks (11 return-link clock pins at up to 70.4 ps against 60 ps at TT) and electrical (two data pins at 333.1 and 326.4 ps, the clock pins of shards 5 and 1 over the 60 ps that the shard assumes, 46 chain-end inputs without a port buffer).
+- Flat timing meets setup and hold in every mode at SS and FF, boundary hold, skew and the eight placement latencies, and misses insertion (609.2 ps against 590 ps) and the 60 ps clock transition at the shard pins (78.3 to 102.9 ps).
+- The published shard latency, 272.7 ps against 240 ps, is the cause of the insertion miss.
+
+The open items stand in signoff/pending. The ECO stages cannot yet mend them in place: a probe (run eco-01) found that both stages extract parasitics in the session that routes, which drops the router's patches from every wire, so the shard's ECO reroutes the whole shard and the top's was not run. `make handoff` builds the views of this release into build/handoff/ (see *Damodar-PEG integration notes*, Views).
 
 `signoff` is used as installed, and no item is open because of the command itself.
