@@ -8,7 +8,7 @@ four of these blocks to cover 8,192 symbols. The ports, words and behaviour are 
 *Damodar-PEG interface*, and the structure, floorplan and clocking in *Damodar-PEG specification*.
 
 The block has been routed to GDS as run top-04, built on the views of shard run shard-08, in the
-closing run of release 1.0. The shard is signed off and the top is not (clock and data slew stay
+closing run. The shard is signed off and the top is not (clock and data slew stay
 open, see the README's Status). These notes describe that layout, and each measured figure names the run that gave
 it. The Figures section at the end collects them all, so that a later run can replace them in one
 place.
@@ -263,7 +263,7 @@ Views
 ``make handoff`` builds both levels and then writes the views below into ``build/handoff/``. None of
 them is committed. It stops when the flat timing reports are missing, unless
 ``HANDOFF_WITHOUT_FLAT=1`` is given, and then the hand-off holds no timing across both levels. The
-hand-off of release 1.0 was built by ``make handoff`` on the closing run's databases (runs top-04
+hand-off was built by ``make handoff`` on the closing run's databases (runs top-04
 and shard-08).
 
 .. list-table::
@@ -329,7 +329,7 @@ cell's place in the chip's GDS. The top GDS holds 175 of the kit's cells twice, 
 taken from the kit's GDS and again from the shard's GDS. The copies coincide and add no geometry,
 but they make the file larger. The shard GDS has no such copies. We counted both with the same
 count that the hand-off's GDS check makes, on the layouts of runs top-03 and shard-07; the
-layouts of release 1.0 were not counted again here.
+layouts of runs top-04 and shard-08 were not counted again here.
 
 The LEF abstract's obstructions on M1 to M7 cover the whole die. The chip can route over the block
 only on M8 and M9, between the block's straps.

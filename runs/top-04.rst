@@ -101,7 +101,7 @@ Electrical was open, with the four pins above and a new item::
 
     fail port_buffers: 46 ports meet logic with no buffer or pad between: scan_in[48], scan_in[49], ...
 
-The same databases were then signed off once more with the pending list of the release commit
+The same databases were then signed off once more with the pending list that was then committed
 (``signoff run signoff/damodar_peg.toml -j 7``, no record): ::
 
     SIGNOFF OPEN damodar_peg (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults

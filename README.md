@@ -79,13 +79,13 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`, and the design is not signed off. Its figures come from one closing run, `make signoff` on a clean clone of commit f812688, which built runs shard-08 and top-04; the release commit differs from f812688 only in documents, run records and signoff/pending.
+The design is not signed off, and release 1.0 is not tagged: the top's misses below have had one closing run, not the attempts that would leave them as accepted misses. The figures come from that closing run, `make signoff` on a clean clone of commit f812688, which built runs shard-08 and top-04; this commit differs from f812688 only in documents, run records and signoff/pending.
 
 - The shard (shard-08) is signed off: SIGNOFF PASS, 28 checks passed.
-- The top (top-04) is open. The make's own sign-off ended in SIGNOFF FAIL, because signoff/pending still held a row for slack, which passed, and had no row for clock slew. A second `signoff run` on the same databases with the release's pending list gave SIGNOFF OPEN: 28 passed, open clocks (11 return-link clock pins at up to 70.4 ps against 60 ps at TT) and electrical (two data pins at 333.1 and 326.4 ps, the clock pins of shards 5 and 1 over the 60 ps that the shard assumes, 46 chain-end inputs without a port buffer).
+- The top (top-04) is open. The make's own sign-off ended in SIGNOFF FAIL, because signoff/pending still held a row for slack, which passed, and had no row for clock slew. A second `signoff run` on the same databases with this commit's pending list gave SIGNOFF OPEN: 28 passed, open clocks (11 return-link clock pins at up to 70.4 ps against 60 ps at TT) and electrical (two data pins at 333.1 and 326.4 ps, the clock pins of shards 5 and 1 over the 60 ps that the shard assumes, 46 chain-end inputs without a port buffer).
 - Flat timing meets setup and hold in every mode at SS and FF, boundary hold, skew and the eight placement latencies, and misses insertion (609.2 ps against 590 ps) and the 60 ps clock transition at the shard pins (78.3 to 102.9 ps).
 - The published shard latency, 272.7 ps against 240 ps, is the cause of the insertion miss.
 
-The open items stand in signoff/pending. The ECO stages cannot yet mend them in place: a probe (run eco-01) found that both stages extract parasitics in the session that routes, which drops the router's patches from every wire, so the shard's ECO reroutes the whole shard and the top's was not run. `make handoff` builds the views of this release into build/handoff/ (see *Damodar-PEG integration notes*, Views).
+The open items stand in signoff/pending. The ECO stages cannot yet mend them in place: a probe (run eco-01) found that both stages extract parasitics in the session that routes, which drops the router's patches from every wire, so the shard's ECO reroutes the whole shard and the top's was not run. `make handoff` builds the views of these databases into build/handoff/ (see *Damodar-PEG integration notes*, Views).
 
 `signoff` is used as installed, and no item is open because of the command itself.
