@@ -325,11 +325,10 @@ and shard-08).
 
 The SRAM cell (``fakeram_256x128``) in both GDS files is empty, because the kit's fakeram has no
 layout. The SRAMs are present only as LEF and Liberty views, and a real SRAM layout must take the
-cell's place in the chip's GDS. The top GDS holds 175 of the kit's cells twice, identical copies
+cell's place in the chip's GDS. The top GDS holds 176 of the kit's cells twice, identical copies
 taken from the kit's GDS and again from the shard's GDS. The copies coincide and add no geometry,
-but they make the file larger. The shard GDS has no such copies. We counted both with the same
-count that the hand-off's GDS check makes, on the layouts of runs top-03 and shard-07; the
-layouts of runs top-04 and shard-08 were not counted again here.
+but they make the file larger. The shard GDS has no such copies. The hand-off's GDS check counted
+both in the hand-off of runs top-04 and shard-08 (175 in top-03).
 
 The LEF abstract's obstructions on M1 to M7 cover the whole die. The chip can route over the block
 only on M8 and M9, between the block's straps.
@@ -436,5 +435,5 @@ row says otherwise.
      - 48 of at most 224 flops in the top, 24 of at most 221 in each shard
      - top-04 and shard-08, stitching stages
    * - Doubled kit cells in the top GDS
-     - 175
-     - top-03, GDS
+     - 176
+     - top-04, hand-off GDS
