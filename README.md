@@ -30,7 +30,7 @@ Every figure below comes from the closing run: `make signoff` on a clean clone o
 | Published shard latency | about 220 ps, at most 240 ps | 272.7 ps at the 60 ps pin transition: missed (shard-08) |
 | Flat latency of each placement against the published one | within 20 ps | 270.3 to 274.2 ps against 272.7 ps at SS, flat |
 | Hold at every shard boundary | 15 ps at FF, flat | 17.3 ps into shard 0 at FF, the other seven 32.9 ps or more, flat |
-| Clock slew | 60 ps | shard 44.7 ps; top 70.4 ps on 11 return-link clock pins, and the shard clock pins at 72.4 and 66.2 ps: missed (top-04) |
+| Clock slew | 60 ps | shard 44.7 ps; top 70.4 ps on 11 return-link clock pins, and the shard clock pins at 72.4 and 66.2 ps (sign-off), 78.3 to 102.9 ps flat: missed (top-04) |
 | Data slew | 320 ps | shard passes; two top pins at 333.1 and 326.4 ps: missed (top-04) |
 | Hold buffers | under 10% of cell area | shard 5.48%, top 8.39% of its own cells, top and 8 shards 5.96% (targets check, closing run) |
 | SLVT cells | at most 28% of cells | shard 12.34%, top 6.53%, top and 8 shards 11.51% (targets check) |
