@@ -93,16 +93,16 @@ global-route-damodar_peg: cts-damodar_peg
 route-damodar_peg: global-route-damodar_peg
 	@$(call top_stage,5_2_route,$(TOP)/5_1_global_route.odb,route,)
 
-# Slew, capacitance and hold repair on the extracted routes, then routing again. It does not feed
-# the final stage yet, since it has not been run to the end.
+# ECO on the extracted routes in two rounds, each rerouting only the nets that it changed: the
+# shards' clock pins, port buffers and slew, then the delay chains, hold and setup
 .PHONY: eco-damodar_peg
 eco-damodar_peg: route-damodar_peg
-	@$(call top_corner_stage,5_3_eco,$(TOP)/5_2_route.odb,eco,)
+	@$(call top_corner_stage,5_3_eco,$(TOP)/5_2_route.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/clock_report.tcl,eco,latency=$(SHARD_LATENCY))
 
 # Fill, the final database, its GDS merged with the shard's, the picture and the stage report
 .PHONY: final-damodar_peg
-final-damodar_peg: route-damodar_peg
-	@$(call top_corner_stage,6_final,$(TOP)/5_2_route.odb $(TOP_FLOW)/clock_report.tcl $(wildcard $(SHARD_GDS)),final,)
+final-damodar_peg: eco-damodar_peg
+	@$(call top_corner_stage,6_final,$(TOP)/5_3_eco.odb $(TOP_FLOW)/clock_report.tcl $(wildcard $(SHARD_GDS)),final,)
 	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(TOP)/6_final.odb PICTURE_FILE=$(TOP)/6_final.png \
 	  $(TOP_OPENROAD) flow/common/picture.tcl > $(TOP)/logs/6_final_picture.log 2>&1
 
