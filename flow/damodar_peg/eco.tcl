@@ -114,20 +114,44 @@ proc legalize_and_reroute {round} {
   # The stock schedule makes three passes over every routing window, even when a few nets lack
   # wires. One incremental pass (rip-up mode 3) routes the nets without wires and keeps the
   # rest; passes in rip-up mode 0 then visit only the windows that hold a violation.
+  # The router can stop on a pin of a net that was not touched, with no access point beside
+  # its kept wires (DRT-1231, top ECO on top-04: a scan enable pin). That net's wire goes too,
+  # and the router starts again.
   set route_start [clock seconds]
-  detailed_route -output_drc $reports/5_3_eco_${round}_drc.rpt -single_step_dr -verbose 1
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
-  set passes 1
-  foreach marker_cost {32 64 128} {
-    foreach offset {0 -1 -2 -3 -4 -5 -6} {
-      if {[drt::detailed_route_num_drvs] == 0} break
-      drt::step_dr 7 $offset 8 8 $marker_cost 8 0.95 0 1
-      incr passes
+  set unwired {}
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $reports/5_3_eco_${round}_drc.rpt -single_step_dr -verbose 1
+      drt::step_dr 7 0 3 8 0 8 0.95 3 1
+      set passes 1
+      foreach marker_cost {32 64 128} {
+        foreach offset {0 -1 -2 -3 -4 -5 -6} {
+          if {[drt::detailed_route_num_drvs] == 0} break
+          drt::step_dr 7 $offset 8 8 $marker_cost 8 0.95 0 1
+          incr passes
+        }
+      }
+      set left [drt::detailed_route_num_drvs]
+      drt::step_end
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} { error "eco: detailed routing failed: $message" }
+    catch {drt::step_end}
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend unwired [$net getName]
     }
+    note "round $round: attempt $attempt stopped on pins without access: [lmap {match pin} $pins {set pin}]"
   }
-  set left [drt::detailed_route_num_drvs]
-  drt::step_end
-  note "round $round: $passes router passes in [expr {[clock seconds] - $route_start}] s, $left violations left"
+  if {$failed} { error "eco: detailed routing still stopped after [incr attempt -1] attempts" }
+  note "round $round: $passes router passes in [expr {[clock seconds] - $route_start}] s, $left violations left, [llength $unwired] untouched nets rerouted for pin access"
 }
 
 proc changed_since_snapshot {} {
