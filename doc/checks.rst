@@ -60,29 +60,35 @@ The checks on routed databases and flat timing run with the full sign-off (``mak
 Surviving mutants
 -----------------
 
-Sign-off's mutant draw at the top leaves four survivors that the testbench does not catch. We
-read each one against the RTL and the mutated netlist and found no output that it can change. This
-is an argument from reading, not a proof, and the draw is left as it is.
+Sign-off's mutant draw at the top left four survivors. One of them, the tick pulse of
+``config_decode`` without its reset, changes the outputs only in capture mode, and the reset run
+now catches it. With ``test_mode`` high, ``rst_n`` acts without the synchronizer, so a reset can
+last a single scan clock edge. The run puts one on the edge where the first tick fires. The pulse
+then reaches shards 0 to 5 after their reset has ended, their time runs one tick ahead of the
+stamps, and an add finds a quote stale one tick early under a limit of one tick. A pulse one edge
+later leaves the mutant uncaught, as expected.
+
+We read the other three against the RTL and the mutated netlist and found no output that they
+can change. Each was also made by hand in a copy of the RTL. Every bench run passes on it, and
+the shard's SRAM accesses (enable, write enable, address and write data) are the same as with the
+RTL in every run. The runs cancel 100 reads in shard 7 and 139 in shard 5, where the two mutants
+sit. This is an argument from reading and simulation, not a proof, and the draw is left as it is.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no output changes
-   * - ``rtl/config_decode.sv`` line 37, the return link's reset held off in the logic of
-       ``tick_pulse``
-     - The pulse can rise for one cycle at the start of a reset. Its one reader, the first spine
-       stage, is held by the same internal reset for at least 17 edges in functional mode, so
-       the pulse is cleared there. Only with ``test_mode`` high and a reset of exactly one scan
-       clock edge on the tick reload could it pass.
    * - ``rtl/capture_stage.sv`` line 151, ``read_killed`` held low in the capture load
      - The capture registers also load in the cycle where an idle-slot visit is cancelled. The
-       cancelling event's own capture overwrites them one edge later, and a configuration event
-       reads nothing from them before the next load.
+       cancelling event's own capture overwrites them one edge later, and after a cancelling
+       configuration event the next issue is at least three edges away and takes no bypass, so
+       it reloads them all. Until then they reach only the SRAM pins, with the SRAMs disabled.
    * - ``rtl/event_merger.sv`` line 197, bit 1 of the stamp scan's row count inverted
      - The scan visits its four rows in another order, still each row every four cycles. That
        moves, inside a four-cycle window, the rewrite of a stamp 32,768 ticks old, and such a
-       quote is already stale under any limit and stored without its valid bit.
+       quote is already stale under any limit and stored without its valid bit. Reaching that
+       age also takes at least 2,097,152 cycles at the shortest tick.
    * - ``rtl/issue_control.sv`` line 149, ``issued_info[17]`` inverted
      - The register's hold path feeds back the inverted output, so the stored bit flips on every
        cycle without an issue. The capture stage reads it two edges after the issue, when it is

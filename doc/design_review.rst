@@ -110,8 +110,9 @@ in ``make signoff``. A row marked partly has a part that no run reaches.
        link flush.
      - Bench ``test=reset``: one-cycle pulses in mid-traffic and between edges, requests waiting for
        the first cycle with ready high, and every input queue filled to its credit limit after
-       each reset. Spine link model with reset, which fails with a one-cycle stretch (*Protocol
-       models*, case M2).
+       each reset. A one-edge reset in capture mode on the edge of the first tick, after which
+       the time of every shard must restart with the stamps. Spine link model with reset, which
+       fails with a one-cycle stretch (*Protocol models*, case M2).
    * - S1
      - With the cross port stopped, every candidate place was taken, so the scrub could not visit.
        An expiry found then lost its candidate, or visits stopped long enough for a stored age to
