@@ -81,9 +81,10 @@ sit. This is an argument from reading and simulation, not a proof, and the draw 
      - Why no output changes
    * - ``rtl/capture_stage.sv`` line 151, ``read_killed`` held low in the capture load
      - The capture registers also load in the cycle where an idle-slot visit is cancelled. The
-       cancelling event's own capture overwrites them one edge later, and after a cancelling
-       configuration event the next issue is at least three edges away and takes no bypass, so
-       it reloads them all. Until then they reach only the SRAM pins, with the SRAMs disabled.
+       cancelling event's own capture overwrites them one edge later. After a cancelling
+       configuration event, the next event that reads the SRAMs comes at least three edges later
+       and without a bypass, so it reloads them all. Until then they reach only the SRAM pins,
+       with the SRAMs disabled.
    * - ``rtl/event_merger.sv`` line 197, bit 1 of the stamp scan's row count inverted
      - The scan visits its four rows in another order, still each row every four cycles. That
        moves, inside a four-cycle window, the rewrite of a stamp 32,768 ticks old, and such a
