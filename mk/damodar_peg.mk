@@ -93,16 +93,18 @@ global-route-damodar_peg: cts-damodar_peg
 route-damodar_peg: global-route-damodar_peg
 	@$(call top_stage,5_2_route,$(TOP)/5_1_global_route.odb,route,)
 
-# ECO on the extracted routes in two rounds, each rerouting only the nets that it changed: the
-# shards' clock pins, port buffers and slew, then the delay chains, hold and setup
+# ECO on the extracted routes: the shards' clock pins, the delay chains, clock leaves, port
+# buffers, slew and hold, then a full detailed route on the kept guides. It does not feed the
+# final stage: its router ran out of the machine's 47 GB in its stubborn-tiles passes with 28
+# violations left (run eco-02).
 .PHONY: eco-damodar_peg
 eco-damodar_peg: route-damodar_peg
 	@$(call top_corner_stage,5_3_eco,$(TOP)/5_2_route.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/clock_report.tcl,eco,latency=$(SHARD_LATENCY))
 
 # Fill, the final database, its GDS merged with the shard's, the picture and the stage report
 .PHONY: final-damodar_peg
-final-damodar_peg: eco-damodar_peg
-	@$(call top_corner_stage,6_final,$(TOP)/5_3_eco.odb $(TOP_FLOW)/clock_report.tcl $(wildcard $(SHARD_GDS)),final,)
+final-damodar_peg: route-damodar_peg
+	@$(call top_corner_stage,6_final,$(TOP)/5_2_route.odb $(TOP_FLOW)/clock_report.tcl $(wildcard $(SHARD_GDS)),final,)
 	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(TOP)/6_final.odb PICTURE_FILE=$(TOP)/6_final.png \
 	  $(TOP_OPENROAD) flow/common/picture.tcl > $(TOP)/logs/6_final_picture.log 2>&1
 

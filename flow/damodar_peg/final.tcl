@@ -58,8 +58,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts $summary "cells $cells, with $fill fill, decap and tap cells besides"
-# the router's own count, after the ECO's last round
-set drc_report $reports/5_3_eco_drc.rpt
+# the router's own count
+set drc_report $reports/5_2_route_drc.rpt
 if {[file exists $drc_report]} {
   set handle [open $drc_report]
   set drc_count [regexp -all -line {^violation type} [read $handle]]
