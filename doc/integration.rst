@@ -7,9 +7,9 @@ runs on one functional clock, ``core_clk`` at 800 MHz, taken from the chip's PLL
 four of these blocks to cover 8,192 symbols. The ports, words and behaviour are given in
 *Damodar-PEG interface*, and the structure, floorplan and clocking in *Damodar-PEG specification*.
 
-The block has been routed to GDS as run top-04, built on the views of shard run shard-08, in the
-closing run. The shard is signed off and the top is not (clock and data slew stay
-open, see the README's Status). These notes describe that layout, and each measured figure names the run that gave
+The block has been routed to GDS as run top-04, built on the views of shard run shard-08, and
+released as 1.0. The shard is signed off and the top is not (clock and data slew and port buffers
+stay open, see the README's Status). These notes describe that layout, and each measured figure names the run that gave
 it. The Figures section at the end collects them all, so that a later run can replace them in one
 place.
 

@@ -157,7 +157,9 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
      - 0
      - 310,330
 
-Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build.
+Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build. Run
+:doc:`eco-02` holds the three tries of the top's ECO stage on top-04's routed database, none of
+which could be routed, so the release's top is top-04.
 
 .. image:: damodar_peg_routed.png
    :width: 300

@@ -1,10 +1,10 @@
 eco-02: the top's ECO stage, incremental routing and why it became a full reroute
 ===============================================================================
 
-The top's ECO stage was rewritten after probe eco-01 and tried on the routed top of run top-04
-(``5_2_route.odb`` of the closing run), at commits 6003ca0 and 6c67b23, with OpenROAD on eight
-threads. Both tries failed in detailed routing. The stage that followed (commit 3df4f39) routes
-every signal net again on the kept guides, and it made run top-05.
+The top's ECO stage was rewritten after probe eco-01 and tried three times on the routed top of
+run top-04 (``5_2_route.odb`` of the closing run), at commits 6003ca0, 6c67b23 and 3df4f39, with
+OpenROAD on eight threads. All three failed in detailed routing, the first two in the router's
+incremental mode and the third, a full reroute, for lack of memory.
 
 What the stage changes
 ----------------------
@@ -76,18 +76,58 @@ the first scan enable net with 23 of its 51 pins) and stopped::
     Error: clock_split_south 2 pin not visited #guides = 173
     Error: checkConnectivity break, net scan_out[52]
 
-The stage failed after 2,546 s. Its incremental pass routes nets without wires only inside the
-windows that it reworks, and it left the rest of each such net open. Why it does so on the top,
-and not on the small test block of eco-01, was not found.
+The stage failed after 2,546 s. The incremental pass left part of each such net unrouted. Why it
+does so on the top, and not on the small test block of eco-01, was not found.
 
 Full reroute
 ------------
 
-The stage now destroys every signal wire after the edits and lets the router lay the design
-again on the kept global-route guides, in the stock schedule. This is a full detailed route of
-the top (93 minutes in top-04), not an ECO in the router's sense, but the placement stays as
-routed apart from the changed cells, and sign-off judges the result. Its figures are in run
-top-05. A true incremental route of the top stays open.
+The third version (commit 3df4f39) makes all the changes in one pass and then destroys every
+signal wire, so that the router lays the whole top again on the kept global-route guides in its
+stock schedule, as the top's own routing stage does. Before routing, with the changed clock nets
+at their estimated load, the stage read setup +43.5 ps at SS and hold -1.2 ps at FF, and after
+its hold repair (22 ps more at the shard pins and at the 864 top flops that the shards feed)
+setup +83.5 ps and hold +5.1 ps, with no slew or capacitance pin over. It held 47,032 cells in
+place and added or resized 65. It ran inside ``make signoff`` at commit 0b6ad82.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router pass
+     - Violations after it
+     - Time
+   * - 0
+     - 8,447
+     - 16 min
+   * - 1
+     - 1,833
+     - 22 min
+   * - 2
+     - 1,450
+     - 12 min
+   * - 3
+     - 77
+     - 7 min
+   * - 4 to 6
+     - 30, 28, 28
+     - 1 min or less each
+   * - stubborn tiles
+     - 28 at 60%
+     - stopped after 10 min
+
+The 28 violations were metal spacing and shorts on M3 against the VDD and VSS rails of the spine
+(at x = 208.5, 219.3, 224.7, 230.3, 241.0, 246.6 and 252.1 um, at several heights), between signal
+wires and the rails. The top's own route (run top-04) left none after 41 passes. In the
+stubborn-tiles pass the router grew from 34 to 47.4 GB, and the kernel stopped it for lack of
+memory (the machine has 47 GB and no swap)::
+
+    Out of memory: Killed process 4124 (openroad.bin) total-vm:50061192kB, anon-rss:48995124kB
+    stage 5_3_eco: FAILED after 4483 s
+
+So the final stage reads the top's routed database again, and the ECO stage stays outside the
+chain (``make eco-damodar_peg`` runs it alone). The release's top is run top-04, and its misses
+stay in signoff/pending. Why the spine's rails draw violations on the second route and not on the
+first was not found; the rails' M3 segments and the new cells near them are where to look next.
 
 Not checked
 -----------

@@ -79,13 +79,12 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 
 ## Status
 
-The design is not signed off, and release 1.0 is not tagged: the top's misses below have had one closing run, not the attempts that would leave them as accepted misses. The figures come from that closing run, `make signoff` on a clean clone of commit f812688, which built runs shard-08 and top-04; this commit differs from f812688 only in documents, run records and signoff/pending.
+Release 1.0 is the design as it stands, and it is not signed off. Its figures come from the release run, `make signoff` on a clone of commit 79e6970. That run kept the layouts of runs shard-08 and top-04, which the closing run had built from RTL at commit f812688, because no input of their stages had changed since, and it ran the sign-off of both levels and the project checks again. Commit 79e6970 adds to f812688 the top's ECO stage outside the build chain, a testbench test and documents; this commit adds only documents and run records.
 
 - The shard (shard-08) is signed off: SIGNOFF PASS, 28 checks passed.
-- The top (top-04) is open. The make's own sign-off ended in SIGNOFF FAIL, because signoff/pending still held a row for slack, which passed, and had no row for clock slew. A second `signoff run` on the same databases with this commit's pending list gave SIGNOFF OPEN: 28 passed, open clocks (11 return-link clock pins at up to 70.4 ps against 60 ps at TT) and electrical (two data pins at 333.1 and 326.4 ps, the clock pins of shards 5 and 1 over the 60 ps that the shard assumes, 46 chain-end inputs without a port buffer).
+- The top (top-04) is open: SIGNOFF OPEN, with clock slew (11 return-link clock pins at up to 70.4 ps against 60 ps at TT) and electrical (two data pins at 333.1 and 326.4 ps, the clock pins of shards 5 and 1 over the 60 ps that the shard assumes, 46 chain-end ports without a buffer) open.
 - Flat timing meets setup and hold in every mode at SS and FF, boundary hold, skew and the eight placement latencies, and misses insertion (609.2 ps against 590 ps) and the 60 ps clock transition at the shard pins (78.3 to 102.9 ps).
-- The published shard latency, 272.7 ps against 240 ps, is the cause of the insertion miss.
 
-The open items stand in signoff/pending. The ECO stages cannot yet mend them in place: a probe (run eco-01) found that both stages extract parasitics in the session that routes, which drops the router's patches from every wire, so the shard's ECO reroutes the whole shard and the top's was not run. `make handoff` builds the views of these databases into build/handoff/ (see *Damodar-PEG integration notes*, Views).
+The open items stand in signoff/pending with their causes. An ECO stage on the routed top mends all of them before routing: a buffer for each shard clock pin fed from the split, delay chains set again on the extracted arrivals (126 delay buffers out), the four return-link leaf buffers doubled, 47 port buffers and slew repair. Three tries could not route it (run eco-02): the router's incremental mode stopped on pins without access and then left rerouted nets open, and a full reroute stopped on 28 violations against the spine's M3 rails and ran out of the machine's 47 GB. So `make` leaves the ECO stage out of the chain (`make eco-damodar_peg` runs it alone), and the release's top is run top-04. `make handoff` builds the views of these databases into build/handoff/ (see *Damodar-PEG integration notes*, Views).
 
 `signoff` is used as installed, and no item is open because of the command itself.
