@@ -173,11 +173,51 @@ allows 240 ps.
 What stays open
 ---------------
 
-- The published latency of 272.7 ps (shard-08) and with it flat insertion (609.2 ps). The cure is
-  the shard's: a grid that lets the tree's buffers stand in the SRAM channels, not tried.
+- Flat insertion (609.2 ps). The top's late gated branches (rows 1 and 2, up to 610.5 ps) set it
+  as much as the shard's published 272.7 ps (shard-08), whose cure, a grid that lets the tree's
+  buffers stand in the SRAM channels, was not tried.
 - The transition at the shard clock pins (up to 102.9 ps flat, 72.4 ps in the top's sign-off
-  against 60 ps). The taps' nets were not repaired after the tree.
-- Two data pins over 320 ps, 11 return-link clock pins over 60 ps at TT, and 46 chain-end inputs
-  without a port buffer. All three wait for an ECO on the routed top, and the top's ECO stage
-  breaks every wire by extracting in its own session (run eco-01).
-- Four mutants survive at the top and have no better test yet.
+  against 60 ps). The taps drive the pins beside the row roots.
+- Two data pins over 320 ps, 11 return-link clock pins over 60 ps at TT, and 46 chain-end ports
+  without a buffer.
+
+The top's ECO stage mends every item above before routing, but three tries could not route it
+(run eco-02), so top-04 stays the release's top.
+
+Release run
+-----------
+
+``make signoff`` ran again on a clone of commit 79e6970, with the closing run's build folder. No
+input of a layout stage had changed since f812688, so every stage of both levels was kept, and
+the run repeated the sign-off of both levels and the project checks. The testbench had gained
+the capture-mode reset test of the tick pulse in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closing run (f812688)
+     - Release run (79e6970)
+   * - Shard verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed (1,971 s)
+   * - Top verdict
+     - SIGNOFF FAIL (stale pending row), then OPEN on a second run
+     - SIGNOFF OPEN, 27 passed, open clocks and electrical (4,027 s)
+   * - Top mutants, all and control
+     - 28 of 30 and 18 of 20
+     - 29 of 30 and 18 of 20 (survivor 12 now caught by the reset run)
+   * - Top coverage, lines and branches
+     - 100% and 98.7%
+     - 100% (611 of 611) and 100% (226 of 226)
+   * - Top setup at SS, hold at FF
+     - +33.8 ps, +3.7 ps
+     - +33.8 ps, +3.7 ps
+   * - Power, die
+     - 231.3 mW, 310,330 um2
+     - 231.3 mW, 310,330 um2
+
+The three surviving mutants are argued in *Damodar-PEG project checks* (Surviving mutants). The
+record check compares the figures with runs/signoff.csv when the run does not write them. It
+passed in the closing run's second sign-off, which did not write, and it is N/A in a run with
+``--record``, so the release run counts 27 passed against 28.

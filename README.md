@@ -4,15 +4,15 @@ Damodar-PEG is the peg repricer of a dark-pool matching chip, which forms the na
 
 ![Routed layout of Damodar-PEG](runs/damodar_peg_routed.png)
 
-The picture shows the routed top of run top-04, the closing run, with the eight shards as blocks, made by the final stage of `make final-damodar_peg`.
+The picture shows the routed top of run top-04, the top of release 1.0, with the eight shards as blocks, made by the final stage of `make final-damodar_peg`.
 
 The folder doc/ holds the specification, the interface, the design review, the integration notes and the project's own checks. The folder runs/ holds the run records.
 
 ## Targets
 
-Every figure below comes from the closing run: `make signoff` on a clean clone of commit f812688, which built run shard-08 and run top-04 from RTL and ran the sign-off of both. Timing holds at SS (0.63 V, 100 C) with 5% OCV and hold also at FF. Figures marked flat come from `make flat-timing` on the sign-off netlists and SPEF of both levels. Paths that touch the SRAM rest on its typical-only view and are estimates.
+Every figure below comes from the release run, `make signoff` at commit 79e6970, on the layouts of runs shard-08 and top-04, which the closing run had built from RTL at commit f812688 with the same flow inputs (Status). The release run gave the same figures as the closing run. Timing holds at SS (0.63 V, 100 C) with 5% OCV and hold also at FF. Figures marked flat come from `make flat-timing` on the sign-off netlists and SPEF of both levels. Paths that touch the SRAM rest on its typical-only view and are estimates.
 
-| Target | Limit | Measured (closing run) |
+| Target | Limit | Measured (release run) |
 | --- | --- | --- |
 | core_clk | 800 MHz | shard setup +21.1 ps (shard-08, sign-off); top setup +33.8 ps on the shard's timing model (top-04, sign-off); flat +21.1 ps at SS (inside shard 1), setup met in every mode and corner |
 | Hold | met at FF | shard +7.2 ps, top +3.7 ps (sign-off); flat +3.8 ps at FF, met in every mode |
@@ -32,7 +32,7 @@ Every figure below comes from the closing run: `make signoff` on a clean clone o
 | Hold at every shard boundary | 15 ps at FF, flat | 17.3 ps into shard 0 at FF, the other seven 32.9 ps or more, flat |
 | Clock slew | 60 ps | shard 44.7 ps; top 70.4 ps on 11 return-link clock pins, and the shard clock pins at 72.4 and 66.2 ps (sign-off), 78.3 to 102.9 ps flat: missed (top-04) |
 | Data slew | 320 ps | shard passes; two top pins at 333.1 and 326.4 ps: missed (top-04) |
-| Hold buffers | under 10% of cell area | shard 5.48%, top 8.39% of its own cells, top and 8 shards 5.96% (targets check, closing run) |
+| Hold buffers | under 10% of cell area | shard 5.48%, top 8.39% of its own cells, top and 8 shards 5.96% (targets check) |
 | SLVT cells | at most 28% of cells | shard 12.34%, top 6.53%, top and 8 shards 11.51% (targets check) |
 | Shard utilization | 53% | 52.9% at the outline, 55.38% routed (shard-08) |
 | Frozen outlines | shard 27,565 to 27,842 um2, top at most 310,400 um2 | shard 27,703 um2, top 310,330 um2 (both sign-offs) |
@@ -82,9 +82,10 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 Release 1.0 is the design as it stands, and it is not signed off. Its figures come from the release run, `make signoff` on a clone of commit 79e6970. That run kept the layouts of runs shard-08 and top-04, which the closing run had built from RTL at commit f812688, because no input of their stages had changed since, and it ran the sign-off of both levels and the project checks again. Commit 79e6970 adds to f812688 the top's ECO stage outside the build chain, a testbench test and documents; this commit adds only documents and run records.
 
 - The shard (shard-08) is signed off: SIGNOFF PASS, 28 checks passed.
-- The top (top-04) is open: SIGNOFF OPEN, with clock slew (11 return-link clock pins at up to 70.4 ps against 60 ps at TT) and electrical (two data pins at 333.1 and 326.4 ps, the clock pins of shards 5 and 1 over the 60 ps that the shard assumes, 46 chain-end ports without a buffer) open.
+- The top (top-04) is open: SIGNOFF OPEN, 27 passed, with clock slew (11 return-link clock pins at up to 70.4 ps against 60 ps at TT) and electrical (two data pins at 333.1 and 326.4 ps, the clock pins of shards 5 and 1 over the 60 ps that the shard assumes, 46 chain-end ports without a buffer) open.
+- The function checks of the top pass with lines and branches at 100% and 29 of 30 mutants caught (18 of 20 in control logic). The three survivors are argued in *Damodar-PEG project checks* (Surviving mutants).
 - Flat timing meets setup and hold in every mode at SS and FF, boundary hold, skew and the eight placement latencies, and misses insertion (609.2 ps against 590 ps) and the 60 ps clock transition at the shard pins (78.3 to 102.9 ps).
 
-The open items stand in signoff/pending with their causes. An ECO stage on the routed top mends all of them before routing: a buffer for each shard clock pin fed from the split, delay chains set again on the extracted arrivals (126 delay buffers out), the four return-link leaf buffers doubled, 47 port buffers and slew repair. Three tries could not route it (run eco-02): the router's incremental mode stopped on pins without access and then left rerouted nets open, and a full reroute stopped on 28 violations against the spine's M3 rails and ran out of the machine's 47 GB. So `make` leaves the ECO stage out of the chain (`make eco-damodar_peg` runs it alone), and the release's top is run top-04. `make handoff` builds the views of these databases into build/handoff/ (see *Damodar-PEG integration notes*, Views).
+The open items stand in signoff/pending with their causes. An ECO stage on the routed top addresses them: a buffer for each shard clock pin fed from the split, delay chains set again on the extracted arrivals (126 delay buffers out), the four return-link leaf buffers doubled, 47 port buffers and slew repair. Before routing, on its estimates, it left no slew or capacitance pin over and 19.5 ps of transition at the shard pins; its effect on insertion was not measured. Three tries could not route it (run eco-02): the router's incremental mode stopped on pins without access and then left rerouted nets open, and a full reroute stopped on 28 violations against the spine's M3 rails and ran out of the machine's 47 GB. So `make` leaves the ECO stage out of the chain (`make eco-damodar_peg` runs it alone), and the release's top is run top-04. `make handoff` builds the views of these databases into build/handoff/ (see *Damodar-PEG integration notes*, Views). `signoff run --release` was not run, since items are open. Release 1.0 is tagged `v1.0` on this commit.
 
 `signoff` is used as installed, and no item is open because of the command itself.
