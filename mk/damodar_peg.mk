@@ -87,14 +87,14 @@ cts-damodar_peg: place-damodar_peg
 # Global routing is where congestion and timing are judged; detailed routing follows.
 .PHONY: global-route-damodar_peg
 global-route-damodar_peg: cts-damodar_peg
-	@$(call top_corner_stage,5_1_global_route,$(TOP)/4_2_repair.odb,global_route,)
+	@$(call top_corner_stage,5_1_global_route,$(TOP)/4_2_repair.odb $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/clock_adjust.tcl,global_route,latency=$(SHARD_LATENCY))
 
 .PHONY: route-damodar_peg
 route-damodar_peg: global-route-damodar_peg
 	@$(call top_stage,5_2_route,$(TOP)/5_1_global_route.odb,route,)
 
-# ECO on the extracted routes: the shards' clock pins, the delay chains, clock leaves, port
-# buffers, slew and hold, then a full detailed route on the kept guides. It does not feed the
+# ECO on the extracted routes: the delay chains, clock leaves, slew and hold, then a full
+# detailed route on the kept guides. It does not feed the
 # final stage: its router ran out of the machine's 47 GB in its stubborn-tiles passes with 28
 # violations left (run eco-02).
 .PHONY: eco-damodar_peg

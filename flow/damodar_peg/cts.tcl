@@ -1,5 +1,5 @@
-# Clock tree of the top: trunk up the spine, an H to four row taps, the shards on equal wires from
-# each tap, and the top's leaf trees balanced to the shard's published latency
+# Clock tree of the top: trunk up the spine, an H to four row taps, each shard pin on a buffer of
+# its own from the H, and the top's leaf trees balanced to the shard's published latency
 
 read_db $::env(STAGE_INPUT)
 source $::env(TOP_FLOW)/views.tcl
@@ -122,19 +122,36 @@ set arm_south [clock_buffer clock_arm_south $trunk_buffer $arm_x [expr {($centre
 set arm_north [clock_buffer clock_arm_north $trunk_buffer $arm_x [expr {($centre_y + $north_y) / 2}] $centre]
 set split_south [clock_buffer clock_split_south $trunk_buffer $arm_x $south_y $arm_south]
 set split_north [clock_buffer clock_split_north $trunk_buffer $arm_x $north_y $arm_north]
-# Each tap drives two shard pins of 15 fF each at the end of 40 um, and the row's roots.
+# Each tap drives the row's roots.
 set tap_buffer BUFx24_ASAP7_75t_SL
 for {set row 0} {$row < 4} {incr row} {
   set split [expr {$row < 2 ? $split_south : $split_north}]
   set tap($row) [clock_buffer clock_tap_$row $tap_buffer $spine_x $tap_y($row) $split]
 }
 
-# The trunk, the H and the taps' wires to the shard pins are the longest clock wires: double
+# Each shard clock pin gets a buffer of its own at the spine's edge, fed from the split ahead of
+# the taps. In top-04 each tap drove its two shard pins 40 um away beside the row's roots, on signal
+# layers, and the pins read 50 to 72 ps of transition at SS extracted (78 to 103 ps in flat timing)
+# against the 60 ps that the shard's views assume. A BUFx16f 10 um from its pin gave about 20 ps on
+# the ECO's estimate (run eco-02), and the shards' clock comes earlier by the tap's delay.
+set pin_buffer BUFx16f_ASAP7_75t_SL
+set pin_width [um [[$db findMaster $pin_buffer] getWidth]]
+foreach iterm $shard_pins {
+  set shard_name [[$iterm getInst] getName]
+  if {![regexp {^u_shard_(\d)$} $shard_name -> shard]} { error "cts: unexpected shard instance $shard_name" }
+  set row [expr {$shard / 2}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set x [expr {$shard % 2 ? $spine_east - $pin_width - 0.2 : $spine_west + 0.2}]
+  set pin_net($shard) [clock_buffer clock_pin_$shard $pin_buffer $x [expr {[um $pin_y] - 0.135}] \
+    [expr {$row < 2 ? $split_south : $split_north}]]
+}
+
+# The trunk, the H and the wires to the shard pins are the longest clock wires: double
 # spacing lowers their coupling. Double width, which would halve their resistance, left
 # violations of the kit's rectangles-only rule on M4 and M5 in the shard.
 create_ndr -name clock_trunk -spacing *2
 foreach net [$block getNets] {
-  if {[regexp {^clock_(trunk|arm|split|tap)_} [$net getName]]} {
+  if {[regexp {^clock_(trunk|arm|split|tap|pin)_} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
@@ -191,10 +208,11 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
   -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -repair_clock_nets
 
-# The shards join their row tap after the tree builder, which would otherwise give them a macro
-# tree of their own.
+# The shards join their pin buffers after the tree builder, which would otherwise give them a
+# macro tree of their own.
 foreach iterm $shard_pins {
-  $iterm connect $tap([nearest_row $iterm])
+  regexp {^u_shard_(\d)$} [[$iterm getInst] getName] -> shard
+  $iterm connect $pin_net($shard)
 }
 detailed_placement
 

@@ -1,5 +1,6 @@
-# ECO on the routed top, on extracted parasitics: the shards' clock pins and the top's delay
-# chains, clock leaves, port buffers, slew and hold, then routing again on the kept guides
+# ECO on the routed top, on extracted parasitics: the top's delay chains, clock leaves, slew and
+# hold, then routing again on the kept guides. The shards' clock pin buffers and the chain-end
+# port buffers, which run eco-02 added here, are now built by the clock tree and stitching stages.
 
 read_db $::env(STAGE_INPUT)
 source $::env(TOP_FLOW)/corners.tcl
@@ -72,17 +73,6 @@ for {set row 0} {$row < 4} {incr row} {
   set offset_before($row) [row_offset $row]
 }
 
-# extracted wire capacitance of the split nets, whose wires the clock edits change
-foreach split_name {clock_split_south clock_split_north} {
-  sta::redirect_string_begin
-  report_net -corner slow $split_name
-  set text [sta::redirect_string_end]
-  if {![regexp {Wire capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low range high]} {
-    error "eco: no wire capacitance for $split_name in: $text"
-  }
-  set wire_cap($split_name) [expr {$high ne "" ? $high : $low}]
-}
-
 # chains of the row roots and of the clock gates, by row
 set chains {}
 for {set row 0} {$row < 4} {incr row} {
@@ -129,71 +119,9 @@ foreach name [dict keys $leaf_drivers] {
 }
 note "[dict size $leaf_drivers] clock leaf buffers over 55 ps at SS resized to BUFx24"
 
-# A port meets a buffer first. The chain ends of the shards nearest the pins had none in top-04.
-set ported 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk scan_clk}} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
-  }
-  if {!$bare} continue
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_input \
-    -net_name port_input_net
-  incr ported
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
-  if {[regexp {^(BUF|HB|TIE)} [[[$driver getInst] getMaster] getName]]} continue
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_output \
-    -net_name port_output_net
-  incr ported
-}
-note "$ported ports given a buffer"
-
-
-# Shard clock pins: each tap drove its two shards 40 um away on signal layers, beside the row's
-# roots, and the pins read 50 to 72 ps of transition at SS (78 to 103 ps flat) against the 60 ps
-# that the shard's latency assumes. Each pin now gets a buffer of its own at the spine's edge,
-# fed from the split ahead of the taps, which also takes the shards' clock earlier.
-set pin_buffer BUFx16f_ASAP7_75t_SL
-set pin_width [um [[$db findMaster $pin_buffer] getWidth]]
-set added(clock_split_south) 0.0
-set added(clock_split_north) 0.0
-for {set shard 0} {$shard < 8} {incr shard} {
-  set row [expr {$shard / 2}]
-  set split_name [expr {$row < 2 ? "clock_split_south" : "clock_split_north"}]
-  set pin [[$block findInst u_shard_$shard] findITerm core_clk]
-  lassign [$pin getAvgXY] found pin_x y
-  set x [expr {$shard % 2 ? $spine_east - $pin_width - 0.2 : $spine_west + 0.2}]
-  set inst [odb::dbInst_create $block [$db findMaster $pin_buffer] clock_pin_${shard}_buffer]
-  $inst setLocation [dbu $x] [expr {$y - [dbu 0.135]}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_pin_$shard]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect [$block findNet $split_name]
-  [$inst findITerm Y] connect $net
-  $pin disconnect
-  $pin connect $net
-  lassign [[[$block findInst clock_tap_${row}_buffer] findITerm A] getAvgXY] found tap_x tap_y
-  set added($split_name) [expr {$added($split_name) + abs([um $tap_x] - $x)}]
-  set_load [expr {0.12 * abs([um $pin_x] - $x)}] [get_nets clock_pin_$shard]
-}
-
-# The changed clock nets lose their extracted wires. Until they are routed, each split net keeps
-# its extracted wire capacitance plus 0.12 fF/um on the new branches, which is what the south
-# split's 21.4 fF on about 170 um of M6 and M7 gives in top-04.
-foreach split_name {clock_split_south clock_split_north} {
-  set_load [expr {$wire_cap($split_name) + 0.12 * $added($split_name)}] [get_nets $split_name]
-}
-
 # The delay chains were set at the tree on placement estimates, and on the extracted wires the
 # late gated branches of rows 1 and 2 came 20 to 35 ps after the shards' registers (top-04). Each
-# chain is set again by the tree's own rule against the new shard pins: the mean arrival of the
+# chain is set again by the tree's own rule against the shard pins: the mean arrival of the
 # flops below it meets the row's pins plus the published latency. Chains only shorten here.
 set removed 0
 for {set row 0} {$row < 4} {incr row} {

@@ -26,12 +26,29 @@ estimate_parasitics -global_routing
 set before [format "setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, TNS %.1f ps at FF" \
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
   [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+source $::env(TOP_FLOW)/clock_report.tcl
+source $::env(TOP_FLOW)/clock_adjust.tcl
+set ::clock_adjust_lines {}
+write_clock_report $reports/5_1_clock_before.txt "Late arrivals at SS from the core_clk pin, global routes, before the clock adjustments" \
+  $::env(SHARD_LATENCY)
+
+# The clock on the global routes, whose layers the estimates now know. The tree stage set its delay
+# chains on placement estimates, and in top-04 the extracted gated branches of rows 1 and 2 came
+# 20 to 35 ps after the shards' registers (insertion 609.2 ps flat against 590): each chain is set
+# again here. Clock leaves over 50 ps at SS get a stronger driver first, since that moves their
+# arrival; the limit is 60 ps at TT, and top-04's leaves read 74 ps at SS for 70 ps at TT. Arrivals
+# are read with the test controls held at zero.
+resize_clock_leaves 50.0
+rebalance_delay_chains $::env(SHARD_LATENCY)
+clock_parasitics
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_case_analysis $test_controls
 global_route -start_incremental
 # Margins on the global routes: in top-01, extraction added up to 170 ps of slew on long nets
-# that passed here, and hold at FF fell from -5.6 to -17.4 ps.
-repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 10
+# that passed here, and hold at FF fell from -5.6 to -17.4 ps. In top-04 two pins that a 20% margin
+# had held under 256 ps here read 326 and 333 ps extracted (up to 30% more), so the margin is 35%.
+repair_design -max_wire_length 100 -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin 0
 # Hold margin 15 ps, and 30 ps across the shard boundaries as at the tree: top-03 repaired to 10 ps
 # here and read -0.14 ps at sign-off and -0.7 ps flat on a spine path.
@@ -53,7 +70,10 @@ puts $summary [format "after repair: setup WNS %.1f ps, TNS %.1f ps at SS; hold 
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
   [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
 puts $summary "cells [llength [$block getInsts]]"
+puts $summary [join $::clock_adjust_lines \n]
 close $summary
+write_clock_report $reports/5_1_clock.txt "Late arrivals at SS from the core_clk pin, global routes, after the clock adjustments and repair" \
+  $::env(SHARD_LATENCY)
 puts [exec cat $reports/5_1_global_route.txt]
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/5_1_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/5_1_hold.txt

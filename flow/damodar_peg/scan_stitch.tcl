@@ -101,6 +101,36 @@ for {set band 0} {$band < $top_chains} {incr band} {
   }
 }
 close $report
+
+# The shards' chains pass the top as wires from port to shard pin, and each end gets a buffer
+# beside its port too: in top-04, 46 chain ends of the shards nearest the pins met a shard pin
+# with no buffer between (sign-off's port buffer rule), since repair buffers only long wires.
+set shard_ends 0
+for {set bit $top_chains} {[set scan_in [$block findBTerm "scan_in\[$bit\]"]] ne "NULL"} {incr bit} {
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} { error "scan: scan_in\[$bit\] is not connected" }
+  set loads [lsearch -all -inline -not [$net getITerms] NULL]
+  set buffer [port_buffer $scan_in shard_scan_in_buffer_$bit]
+  set inner [odb::dbNet_create $block scan_port_${bit}_in]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
+  set net [$scan_out getNet]
+  if {$net eq "NULL"} { error "scan: scan_out\[$bit\] is not connected" }
+  set buffer [port_buffer $scan_out shard_scan_out_buffer_$bit]
+  set outer [odb::dbNet_create $block scan_port_${bit}_out]
+  $scan_out disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $outer
+  $scan_out connect $outer
+  incr shard_ends 2
+}
+puts "scan: $shard_ends chain ends of the shards buffered at their ports"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
