@@ -93,9 +93,10 @@ Clock
 -----
 
 ``core_clk`` meets ``scan_clk`` in the clock mux 3 um west of the pin, where ``test_mode`` selects
-``scan_clk``. From the mux a buffered trunk runs up the spine to its middle and splits as an H into
-four row taps. Each tap drives the ``core_clk`` pins of its row's two shards and the top registers
-nearest its row. Each shard pin is nine cells from the PLL pin. Each shard has a tree of its own
+``scan_clk``. From the mux a buffered trunk runs up the spine to its middle and splits as an H. Each
+split buffer of the H drives a buffer of its own beside each ``core_clk`` pin of the four shards on
+its side, and two row taps, which clock the top registers nearest their rows. Each shard pin is
+nine cells from the PLL pin. Each shard has a tree of its own
 below its pin, and the top balances its registers to the shard pins plus the shard's published
 latency.
 

@@ -593,8 +593,9 @@ Clocks
 
 ``core_clk`` enters on the south edge from the PLL output, 2 um west of the PLL keep-out, and
 meets ``scan_clk`` in ``clock_mux`` 3 um west of the pin. A buffered trunk runs from there up the
-spine to its middle and splits as an H into four row taps. Each tap drives the ``core_clk`` pins of
-its row's two shards with equal wires, and the leaf trees of the top registers nearest its row.
+spine to its middle and splits as an H. Each of the H's two split buffers drives the ``core_clk``
+pin buffers of the four shards on its side, one buffer for each pin, and two row taps, which drive
+the leaf trees of the top registers nearest their rows.
 Each shard builds a tree below its pin and publishes the latency of that tree, and the top
 balances its registers to the shard pins plus that latency.
 
@@ -612,10 +613,13 @@ balances its registers to the shard pins plus that latency.
      - ``BUFx12f_ASAP7_75t_SL``
      - One beside the mux, then at equal steps of at most 100 um to the centre, one halfway along
        each arm, and one at each split
+   * - Shard pin buffers
+     - ``BUFx16f_ASAP7_75t_SL``
+     - At the spine's edge, level with the shard's ``core_clk`` pin and about 10 um from it; the
+       pin is its only load
    * - Row taps
      - ``BUFx24_ASAP7_75t_SL``
-     - In the middle of the spine, level with the row's shard pins. Two shard pins at 40 um each,
-       and the row's two roots.
+     - In the middle of the spine, level with the row's shard pins. The row's two roots.
    * - Row roots
      - ``BUFx4f_ASAP7_75t_SL``
      - One for the clock gates and one for the ungated flops of the row, below them the tree
@@ -632,29 +636,42 @@ pins. The trunk runs west along the south edge to a column 6 um west of the spin
 that column to the centre, midway between the taps of rows 1 and 2. The arms of the H run 6 um
 east of the spine's middle, so that the arm that turns back south does not share the trunk's
 column. Each arm ends at a split point midway between the taps of rows 0 and 1 (or rows 2 and 3),
-and the split buffer drives the two taps on its side. Both arms have the same buffers on the same
-lengths, so each shard pin is nine cells from the PLL pin (the mux, five trunk buffers, the arm,
-the split and the tap) through wires of the same length. In run top-03 the trunk's path from the
+and the split buffer drives the two taps and the four shard pin buffers on its side. Both arms have
+the same buffers on the same lengths, so each shard pin is nine cells from the PLL pin (the mux, five
+trunk buffers, the arm, the split and the pin buffer) through wires of nearly the same length. Up to
+run top-04 each tap drove its row's two shard pins 40 um away beside the row's roots, and the pins
+read 50 to 72 ps of transition at SS extracted (78 to 103 ps in flat timing) against the 60 ps that
+the shard's latency assumes; a buffer of its own at the spine's edge drives each pin now. In run top-03 the trunk's path from the
 mux to the centre was 354 um, 41 um along the south edge and 313 um up the spine, in four steps of
 88.6 um after the buffer at the mux.
 
 The trunk and the H use SLVT cells only, because an LVT stage took 45 ps at SS and the pins'
 budget is 320 ps. The trunk, the H, the delay chains and the tree builder's upper nets route on M6
 and M7, whose resistance is 40% under that of M5, so a step of 100 um there costs about the wire
-delay of 70 um on M5. The taps' wires reach the shard pins, which count as register pins, so they
-keep the signal layers (M2 to M7). The trunk, the H and the taps' wires route at double spacing.
+delay of 70 um on M5. The pin buffers' wires reach the shard pins, which count as register pins, so
+they keep the signal layers (M2 to M7). The trunk, the H and the pin buffers' wires route at double
+spacing.
 Double width is not used, because the kit's M2 to M6 take only rectangles and wide clock wires left
 violations of that rule at their vias.
 
 Each top register and clock gate joins the tap of the nearest row, through one of two roots there,
 one for the clock gates and one for the ungated flops. The tree builder (``clock_tree_synthesis``)
 then builds the leaf trees below the roots and below each clock gate, which is upsized to
-``ICGx2``. The shard pins join their taps only after that, so the tree builder does not give them a
-tree of their own. Last, a delay chain at the root of each row's ungated flops and at the clock
-input of each clock gate brings the mean arrival of the flops below it to the mean arrival at the
-row's two shard pins plus the published latency. The delay of one chain buffer (about 20 ps) is
+``ICGx2``. The shard pins join their pin buffers only after that, so the tree builder does not give
+them a tree of their own. Last, a delay chain at the root of each row's ungated flops and at the
+clock input of each clock gate brings the mean arrival of the flops below it to the mean arrival at
+the row's two shard pins plus the published latency. The delay of one chain buffer (about 20 ps) is
 learned from the first version of each chain, and the chains are sized in three rounds. Run top-03
 used 316 delay buffers.
+
+The tree stage sizes the chains on placement estimates, with every clock wire at M5's resistance,
+and in run top-04 the gated branches of rows 1 and 2 came 20 to 35 ps after the shards' registers
+once extracted. So the global routing stage (``flow/damodar_peg/clock_adjust.tcl``) sets the clock
+again on the global routes, whose layers the estimates then know, before its timing repair: every
+register clock pin over 50 ps of transition at SS gets a stronger driver, or, where the driver is
+already a ``BUFx24``, half of its registers on a copy of it; then each chain is lengthened or
+shortened, in up to three rounds, until its registers meet the row's pins plus the latency. Each
+round makes its changes inside an incremental global route of its own.
 
 Shard tree
 ~~~~~~~~~~
@@ -778,9 +795,10 @@ unless the table says otherwise.
 
 The 320 ps for the shard pins is what the 590 ps insertion limit leaves after the largest
 published latency, the 20 ps spread and 10 ps of margin. The nine cells from the PLL pin took
-about 32 ps each with their wires in run top-03, 290 ps in all (291 to 300 ps in run top-04). All
-taps have the same cells on the same lengths, so the spread of the eight pins comes only from how
-their wires are routed (7.6 ps in run top-03, 9.6 ps in run top-04). The published
+about 32 ps each with their wires in run top-03, 290 ps in all (291 to 300 ps in run top-04, with
+the taps as the ninth cell). All pins have the same cells on nearly the same lengths, so the spread
+of the eight pins comes mainly from how their wires are routed (7.6 ps in run top-03, 9.6 ps in
+run top-04). The published
 latency is set by the shard's four cells and by the balancing, which pads early leaves to 15 ps
 below the latest 5%.
 
@@ -900,7 +918,7 @@ All 653 signal pins sit on the east edge on M4. The broadcast arrives from the n
 and the candidates leave to the south, so the broadcast, ``rst_n`` and ``bc_credit`` (472 pins)
 take the edge above the clock pin and the cross link and test pins (180) the edge below it.
 ``core_clk`` sits at the middle of the logic band, 33.6 um above the die's south edge, and the
-top's row taps stand level with it.
+top's row taps and the shards' pin buffers stand level with it.
 
 Die
 ~~~

@@ -49,7 +49,7 @@ proc stronger_master {name} {
 
 # A clock driver whose net is too long for its largest size is cloned: the sinks are split at the
 # median along the longer side of their box, and the clone, with the same inputs, takes the second
-# half from beside it. Returns the clone.
+# half from beside it. Returns the clone, or with one sink the driver moved beside it.
 proc split_clock_leaf {inst} {
   set block [ord::get_db_block]
   set output ""
@@ -64,6 +64,7 @@ proc split_clock_leaf {inst} {
       lappend sinks [list $iterm $x $y]
     }
   }
+  if {[llength $sinks] == 1} { return [move_to_sink $inst [lindex $sinks 0]] }
   if {[llength $sinks] < 2} { return "" }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -98,8 +99,30 @@ proc split_clock_leaf {inst} {
   return $clone
 }
 
+# A driver with a single far sink cannot be split. It moves beside its sink, and so do the buffers
+# ahead of it that drive nothing else (a row root's delay chain), so that the long wire is driven
+# by the first stronger cell above them. In the first global routes with these adjustments, row
+# 0's ungated root, a BUFx24 at the tap, drove its one register 80 um away at 72 ps at SS.
+# Returns the driver.
+proc move_to_sink {inst sink} {
+  lassign $sink iterm x y
+  set cell $inst
+  while {1} {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} break
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} break
+  }
+  return $inst
+}
+
 # Register clock pins over the threshold (ps, at SS): their drivers go one size up, in rounds,
-# until none is over or no driver can grow; a driver already at its largest size is split. Top-04 read 11 register clock pins over the 60 ps limit
+# until none is over or no driver can grow; a driver already at its largest size is split, or moved
+# beside a single sink. Top-04 read 11 register clock pins over the 60 ps limit
 # at TT in sign-off, under four BUFx12f leaf buffers that the tree builder had sized on M5 wires;
 # leaves that drive registers route on the signal layers.
 proc resize_clock_leaves {threshold} {
@@ -141,7 +164,7 @@ proc resize_clock_leaves {threshold} {
       incr grown
     }
     clock_round_end
-    clock_adjust_note [format "leaves, round %d: %d register clock pins over %.0f ps at SS (worst %.1f ps), %d drivers one size up, %d split in two; left as they are, by driver: %s" \
+    clock_adjust_note [format "leaves, round %d: %d register clock pins over %.0f ps at SS (worst %.1f ps), %d drivers one size up, %d split in two or moved beside their one sink; left as they are, by driver: %s" \
       $round $over $threshold $worst $grown $split [expr {[dict size $stuck] ? $stuck : "none"}]]
     if {!($grown + $split)} break
   }
