@@ -22,6 +22,27 @@ check_placement
 
 # Netlist, DEF and database are written before extraction, which drops the router's patches:
 # written after it, the first top's GDS lacked ten M2 wires and vias.
+# Every port's net carries the port's name. Chain stitching (scan_stitch.tcl) put the buffer of
+# each shard chain's scan_out between the old net, which kept the port's name, and a new net on the
+# port, so the netlist named an inner net after the port and wrote "assign scan_out[N] = ..." on top
+# of it, a loop in gate-level simulation (sign-off's gatesim in run top-05's first sign-off). Only
+# names change here: no cell, pin or wire moves.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    set inner [string map {[ _ ] _} $name]_inner
+    if {[$block findNet $inner] ne "NULL" || ![$other rename $inner]} {
+      error "final: cannot rename net $name to $inner"
+    }
+  }
+  if {![$net rename $name]} { error "final: cannot rename net [$net getName] to $name" }
+  incr renamed
+}
+puts "final: $renamed port nets renamed to their ports"
 write_verilog $level_dir/6_final.v
 write_def $level_dir/6_final.def
 write_db $::env(STAGE_OUTPUT)
