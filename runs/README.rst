@@ -92,7 +92,9 @@ placer's routing estimate, since nothing is routed yet.
      - 14,938 (global route, before the ECO)
 
 The closing run's ``make signoff`` at commit f812688 built run shard-08 again on a new machine,
-with the same flow inputs, and gave the same figures and the same sign-off verdict.
+with the same flow inputs, and gave the same figures and the same sign-off verdict. Run
+:doc:`shard-09` built it once more on the next machine for the top of run top-05, again with the
+same figures.
 
 All runs are of peg_shard. WNS and TNS are those of functional mode. Routed rows give sign-off's
 extracted figures (setup at SS, hold at FF), overflow from global routing and DRC from the router's
@@ -157,6 +159,15 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
      - 0
      - 310,330
 
+   * - :doc:`top-05`
+     - routed, SIGNOFF PASS
+     - +7.4 (flat -2.9)
+     - 0 (flat -2.9)
+     - +5.8 (flat +5.8)
+     - 0
+     - 0
+     - 310,330
+
 Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build. Run
 :doc:`eco-02` holds the three tries of the top's ECO stage on top-04's routed database, none of
 which could be routed, so the release's top is top-04.
@@ -164,5 +175,5 @@ which could be routed, so the release's top is top-04.
 .. image:: damodar_peg_routed.png
    :width: 300
 
-The picture shows the routed top of run top-04, the closing run, made by the final stage of
-``make final-damodar_peg``.
+The picture shows the routed top of run top-05, made by the final stage of
+``make final-damodar_peg`` at commit a0fd750.

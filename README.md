@@ -4,7 +4,7 @@ Damodar-PEG is the peg repricer of a dark-pool matching chip, which forms the na
 
 ![Routed layout of Damodar-PEG](runs/damodar_peg_routed.png)
 
-The picture shows the routed top of run top-04, the top of release 1.0, with the eight shards as blocks, made by the final stage of `make final-damodar_peg`.
+The picture shows the routed top of run top-05 (release 1.0 had top-04), with the eight shards as blocks, made by the final stage of `make final-damodar_peg`.
 
 The folder doc/ holds the specification, the interface, the design review, the integration notes and the project's own checks. The folder runs/ holds the run records.
 
@@ -78,6 +78,8 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 | rumur | Murphi model checking |
 
 ## Status
+
+Update after release 1.0 (runs shard-09 and top-05, commit a0fd750 and the records after it): the top's flow now buffers each shard clock pin and every chain end of the shards before routing and sets the clock again on the global routes. Run top-05 gives SIGNOFF PASS at the top (29 passed; setup +7.4 ps at SS, hold +5.8 ps at FF), and run shard-09 SIGNOFF PASS at the shard. Flat timing stays open: insertion 592.3 ps against 590 ps and func setup -2.9 ps at SS on the chain-end input scan_in[228] into shard 7 (runs/top-05-flat-timing.txt, signoff/pending). The sign-offs and checks of these runs were started by hand with the commands of `make signoff`, not by one `make signoff`, and the figures in the table below are still those of release 1.0 (top-04) until a closing run replaces them.
 
 Release 1.0 is the design as it stands, and it is not signed off. Its figures come from the release run, `make signoff` on a clone of commit 79e6970. That run kept the layouts of runs shard-08 and top-04, which the closing run had built from RTL at commit f812688, because no input of their stages had changed since, and it ran the sign-off of both levels and the project checks again. Commit 79e6970 adds to f812688 the top's ECO stage outside the build chain, a testbench test and documents; this commit adds only documents and run records.
 
