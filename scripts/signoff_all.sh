@@ -49,15 +49,17 @@ wait "$shard_signoff"
 built build_damodar_peg
 
 # The top's signoff command, after the shard's has ended. Each empties its own folder, and the
-# top's levels check reads the shard's.
-step damodar_peg taskset -c 4-11 signoff run signoff/damodar_peg.toml -j 8 --record --out build/signoff/damodar_peg
-
-# the project's own checks
+# top's levels check reads the shard's. The project's checks that read only the final databases
+# run beside it on cores 12 to 14; flat timing reads the sign-off's netlists and parasitics, so it
+# runs after it.
+step damodar_peg taskset -c 4-11 signoff run signoff/damodar_peg.toml -j 8 --record --out build/signoff/damodar_peg &
+top_signoff=$!
 step scan_sim_peg_shard make --no-print-directory scan-sim-peg_shard SHARD_SCAN_DATABASE=build/peg_shard/6_final.odb
 step scan_sim_damodar_peg make --no-print-directory scan-sim-damodar_peg SHARD_SCAN_DATABASE=build/peg_shard/6_final.odb \
   TOP_SCAN_DATABASE=build/damodar_peg/6_final.odb
 step reset_xsim make --no-print-directory reset-xsim
 step targets make --no-print-directory targets-damodar_peg
+wait "$top_signoff"
 step flat_timing make --no-print-directory flat-timing
 
 passed=0

@@ -1,5 +1,5 @@
 # Clock tree of the top: trunk up the spine, an H to four row taps, each shard pin on a buffer of
-# its own from the H, and the top's leaf trees balanced to the shard's published latency
+# its own from the H's arms, and the top's leaf trees balanced to the shard's published latency
 
 read_db $::env(STAGE_INPUT)
 source $::env(TOP_FLOW)/views.tcl
@@ -129,13 +129,25 @@ for {set row 0} {$row < 4} {incr row} {
   set tap($row) [clock_buffer clock_tap_$row $tap_buffer $spine_x $tap_y($row) $split]
 }
 
-# Each shard clock pin gets a buffer of its own at the spine's edge, fed from the split ahead of
+# Each shard clock pin gets a buffer of its own at the spine's edge, fed from the arm ahead of
 # the taps. In top-04 each tap drove its two shard pins 40 um away beside the row's roots, on signal
 # layers, and the pins read 50 to 72 ps of transition at SS extracted (78 to 103 ps in flat timing)
 # against the 60 ps that the shard's views assume. A BUFx16f 10 um from its pin gave about 20 ps on
 # the ECO's estimate (run eco-02), and the shards' clock comes earlier by the tap's delay.
+# In top-05 the split drove the four pin buffers of its two rows and both taps, 45 fF over 260 um,
+# and its wire took 17 to 22 ps to the pin buffers with 70 to 82 ps of slew at their inputs (pins
+# at 294.6 to 299.6 ps at SS, extracted). Each row's two pin buffers now hang on a buffer of their
+# own beside the split, fed from the arm, and the split drives only the taps: on top-05's global
+# routes that brought the pins 7.5 ps earlier (326.7-331.0 to 319.4-323.5 ps). A BUFx16f there
+# loaded the arm more and gained 2 ps less.
 set pin_buffer BUFx16f_ASAP7_75t_SL
 set pin_width [um [[$db findMaster $pin_buffer] getWidth]]
+for {set row 0} {$row < 4} {incr row} {
+  set arm [expr {$row < 2 ? $arm_south : $arm_north}]
+  set fan_y [expr {$row < 2 ? $south_y : $north_y}]
+  set pin_fan($row) [clock_buffer clock_split_pins_$row $trunk_buffer \
+    [expr {$spine_x + ($row % 2 ? 2.0 : -2.0)}] $fan_y $arm]
+}
 foreach iterm $shard_pins {
   set shard_name [[$iterm getInst] getName]
   if {![regexp {^u_shard_(\d)$} $shard_name -> shard]} { error "cts: unexpected shard instance $shard_name" }
@@ -143,7 +155,7 @@ foreach iterm $shard_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set x [expr {$shard % 2 ? $spine_east - $pin_width - 0.2 : $spine_west + 0.2}]
   set pin_net($shard) [clock_buffer clock_pin_$shard $pin_buffer $x [expr {[um $pin_y] - 0.135}] \
-    [expr {$row < 2 ? $split_south : $split_north}]]
+    $pin_fan($row)]
 }
 
 # The trunk, the H and the wires to the shard pins are the longest clock wires: double

@@ -49,7 +49,31 @@ global_route -start_incremental
 # that passed here, and hold at FF fell from -5.6 to -17.4 ps. In top-04 two pins that a 20% margin
 # had held under 256 ps here read 326 and 333 ps extracted (up to 30% more), so the margin is 35%.
 repair_design -max_wire_length 100 -slew_margin 35 -cap_margin 10
+# Chain ends: the top times the wires between its chain-end ports and the shards' chain pins on
+# the shard's timing model, whose capture arcs carry the published latency. Flat timing placed the
+# shards' registers' clock 8 to 9 ps earlier than that (run top-05, 263.8 to 264.8 ps against
+# 272.7 ps), and read scan_in[228] into shard 7 at -2.9 ps where the top read +4.6 ps. The repair
+# holds these paths 20 ps inside their budgets by raising the SDC's outside delays on the chain-end
+# ports for the repair alone; the SDC's figures are read from it.
+set chain_end_margin 20.0
+set handle [open $::env(PROJECT_ROOT)/constraints/damodar_peg_func.sdc]
+set sdc_text [read $handle]
+close $handle
+set chain_end_delays {}
+foreach {command port} {set_input_delay scan_in set_output_delay scan_out} {
+  if {![regexp -line "^$command \\{\\*\\}\\\$outside -max (\\S+) \\\[get_ports $port\\\]\$" $sdc_text -> delay]} {
+    error "global_route: no -max $command on $port in the functional SDC"
+  }
+  lappend chain_end_delays $command $port $delay
+}
+set outside [at_mean_arrival core_clk]
+foreach {command port delay} $chain_end_delays {
+  $command {*}$outside -max [expr {$delay + $chain_end_margin}] [get_ports $port]
+}
 repair_timing -setup -setup_margin 0
+foreach {command port delay} $chain_end_delays {
+  $command {*}$outside -max $delay [get_ports $port]
+}
 # Hold margin 15 ps, and 30 ps across the shard boundaries as at the tree: top-03 repaired to 10 ps
 # here and read -0.14 ps at sign-off and -0.7 ps flat on a spine path.
 set hold_uncertainty 8
