@@ -52,10 +52,12 @@ repair_design -max_wire_length 100 -slew_margin 35 -cap_margin 10
 # Chain ends: the top times the wires between its chain-end ports and the shards' chain pins on
 # the shard's timing model, whose capture arcs carry the published latency. Flat timing placed the
 # shards' registers' clock 8 to 9 ps earlier than that (run top-05, 263.8 to 264.8 ps against
-# 272.7 ps), and read scan_in[228] into shard 7 at -2.9 ps where the top read +4.6 ps. The repair
-# holds these paths 20 ps inside their budgets by raising the SDC's outside delays on the chain-end
-# ports for the repair alone; the SDC's figures are read from it.
-set chain_end_margin 20.0
+# 272.7 ps), and read scan_in[228] into shard 7 at -2.9 ps where the top read +4.6 ps. These are
+# the longest wires of the top (up to 600 um through a dozen buffers), and the global routes read
+# the same path at +64.3 ps: the extracted wires came 60 ps slower. The repair holds these paths
+# 80 ps inside their budgets by raising the SDC's outside delays on the chain-end ports for the
+# repair alone; the SDC's figures are read from it.
+set chain_end_margin 80.0
 set handle [open $::env(PROJECT_ROOT)/constraints/damodar_peg_func.sdc]
 set sdc_text [read $handle]
 close $handle
