@@ -72,10 +72,15 @@ set outside [at_mean_arrival core_clk]
 foreach {command port delay} $chain_end_delays {
   $command {*}$outside -max [expr {$delay + $chain_end_margin}] [get_ports $port]
 }
-repair_timing -setup -setup_margin 0
+# With buffer removal, the first build with this margin removed 34 buffers on the chain-end wires
+# into shard 7 and left four of its chain pins at 300 to 1,265 ps of slew on the global routes
+# (776 ps extracted) against the 100 ps that the shard's model allows. So the setup repair keeps
+# the buffers, and the slew repair runs again after it.
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 foreach {command port delay} $chain_end_delays {
   $command {*}$outside -max $delay [get_ports $port]
 }
+repair_design -max_wire_length 100 -slew_margin 35 -cap_margin 10
 # Hold margin 15 ps, and 30 ps across the shard boundaries as at the tree: top-03 repaired to 10 ps
 # here and read -0.14 ps at sign-off and -0.7 ps flat on a spine path.
 set hold_uncertainty 8
