@@ -73,12 +73,22 @@ below adds where each port sits and its budget in ``func``.
      -
    * - ``scan_in``, ``scan_out``
      - South
-     -
+     - 125 ps input and output delay (chain ends, below)
 
 Every budget counts from the mean clock arrival at the port registers, and the handshake signal
 that runs the other way takes the budget of its interface. Minimum delays are 0 ps. In ``shift``
 and ``capture`` every port has 4.0 ns of the 10 ns period. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+
+The chain ends carry nothing in ``func``, since with ``scan_en`` held low every scan flop takes its
+functional input. They are still timed there as real paths, with no exception, at both levels and
+in flat timing: at the top with 125 ps outside, a tenth of the period, so that the wires between
+the south edge and the north shards' chain pins (up to 600 um) have nearly the whole period, and
+at the shard with 625 ps, as its other ports. ``shift`` times them at 100 MHz. The top's repair on
+the global routes holds them 80 ps inside their budgets: in run top-05 the global routes read the
+chain-end path into shard 7 at +64.3 ps where extraction read +4.6 ps, and flat timing read it
+7.5 ps lower still, since it places the shards' registers' clock 8 to 9 ps earlier than the shard's
+timing model.
 
 Top units
 ---------
@@ -593,9 +603,10 @@ Clocks
 
 ``core_clk`` enters on the south edge from the PLL output, 2 um west of the PLL keep-out, and
 meets ``scan_clk`` in ``clock_mux`` 3 um west of the pin. A buffered trunk runs from there up the
-spine to its middle and splits as an H. Each of the H's two split buffers drives the ``core_clk``
-pin buffers of the four shards on its side, one buffer for each pin, and two row taps, which drive
-the leaf trees of the top registers nearest their rows.
+spine to its middle and splits as an H. At each end of the H's two arms, a split buffer drives two
+row taps, which drive the leaf trees of the top registers nearest their rows, and beside it one
+buffer for each of the two rows drives the ``core_clk`` pin buffers of that row's two shards, one
+buffer for each pin.
 Each shard builds a tree below its pin and publishes the latency of that tree, and the top
 balances its registers to the shard pins plus that latency.
 
@@ -613,6 +624,9 @@ balances its registers to the shard pins plus that latency.
      - ``BUFx12f_ASAP7_75t_SL``
      - One beside the mux, then at equal steps of at most 100 um to the centre, one halfway along
        each arm, and one at each split
+   * - Row pin drivers
+     - ``BUFx12f_ASAP7_75t_SL``
+     - Two at each split point, fed from the arm, each driving its row's two shard pin buffers
    * - Shard pin buffers
      - ``BUFx16f_ASAP7_75t_SL``
      - At the spine's edge, level with the shard's ``core_clk`` pin and about 10 um from it; the
@@ -636,9 +650,13 @@ pins. The trunk runs west along the south edge to a column 6 um west of the spin
 that column to the centre, midway between the taps of rows 1 and 2. The arms of the H run 6 um
 east of the spine's middle, so that the arm that turns back south does not share the trunk's
 column. Each arm ends at a split point midway between the taps of rows 0 and 1 (or rows 2 and 3),
-and the split buffer drives the two taps and the four shard pin buffers on its side. Both arms have
-the same buffers on the same lengths, so each shard pin is nine cells from the PLL pin (the mux, five
-trunk buffers, the arm, the split and the pin buffer) through wires of nearly the same length. Up to
+where the split buffer drives the two taps and, beside it, a row pin driver for each of the two rows
+drives that row's two shard pin buffers. Both arms have the same buffers on the same lengths, so
+each shard pin is nine cells from the PLL pin (the mux, five trunk buffers, the arm, the row pin
+driver and the pin buffer) through wires of nearly the same length. In run top-05 the split drove
+the taps and all four pin buffers of its side, 45 fF over about 260 um, and its wire took 17 to
+22 ps to the pin buffers with 70 to 82 ps of slew at their inputs; with a driver for each row, the
+same placement's global routes read the pins 7.5 ps earlier. Up to
 run top-04 each tap drove its row's two shard pins 40 um away beside the row's roots, and the pins
 read 50 to 72 ps of transition at SS extracted (78 to 103 ps in flat timing) against the 60 ps that
 the shard's latency assumes; a buffer of its own at the spine's edge drives each pin now. In run top-03 the trunk's path from the
