@@ -7,9 +7,10 @@ runs on one functional clock, ``core_clk`` at 800 MHz, taken from the chip's PLL
 four of these blocks to cover 8,192 symbols. The ports, words and behaviour are given in
 *Damodar-PEG interface*, and the structure, floorplan and clocking in *Damodar-PEG specification*.
 
-The block has been routed to GDS as run top-04, built on the views of shard run shard-08, and
-released as 1.0. The shard is signed off and the top is not (clock and data slew and port buffers
-stay open, see the README's Status). These notes describe that layout, and each measured figure names the run that gave
+The block has been routed to GDS as run top-06, built on the views of shard run shard-09, in the
+closing run at commit a43bd29; release 1.0 holds run top-04 on shard-08. The shard is signed off and
+the top is not: one removal check on ``rst_n`` in the test modes misses by 0.6 ps (see the README's
+Status). These notes describe that layout, and each measured figure names the run that gave
 it. The Figures section at the end collects them all, so that a later run can replace them in one
 place.
 
@@ -93,19 +94,19 @@ Clock
 -----
 
 ``core_clk`` meets ``scan_clk`` in the clock mux 3 um west of the pin, where ``test_mode`` selects
-``scan_clk``. From the mux a buffered trunk runs up the spine to its middle and splits as an H. Each
-split buffer of the H drives a buffer of its own beside each ``core_clk`` pin of the four shards on
-its side, and two row taps, which clock the top registers nearest their rows. Each shard pin is
-nine cells from the PLL pin. Each shard has a tree of its own
+``scan_clk``. From the mux a buffered trunk runs up the spine to its middle and splits as an H. At
+the end of each arm, a split buffer drives two row taps, which clock the top registers nearest
+their rows, and beside it one driver for each of the two rows drives a buffer of its own beside
+each ``core_clk`` pin of that row's two shards. Each shard pin is nine cells from the PLL pin. Each shard has a tree of its own
 below its pin, and the top balances its registers to the shard pins plus the shard's published
 latency.
 
 The insertion delay from the PLL pin to the latest register or SRAM clock pin must be at most
 590 ps at SS, and the skew over all of them at most 100 ps, both measured in flat extracted timing
-over the top and its shards. In flat timing of run top-04 on shard-08 the insertion was 609.2 ps,
-which misses the limit, and the skew 75.2 ps at SS. The eight shard clock pins saw the clock 290.9
-to 300.4 ps after the PLL pin at SS (final stage of run top-04), with a transition of 78.3 to
-102.9 ps at the pins' loads in flat timing, against the 60 ps that the shard assumes.
+over the top and its shards. In flat timing of run top-06 on shard-09 the insertion was 588.8 ps
+and the skew 59.5 ps at SS. The eight shard clock pins saw the clock 291.2 to 296.2 ps after the
+PLL pin at SS (final stage of run top-06), with a transition of 49.6 to 54.0 ps at the pins' loads
+in flat timing, against the 60 ps that the shard assumes.
 
 Arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,14 +114,14 @@ Arrival at the port registers
 The port budgets below count from the clock arrival at one reference register of the top. That
 register is the one whose arrival, taken midway between early and late, lies nearest the mean over
 all the top's registers, and the constraints pick it in each timing session. In the sign-off of
-run top-04 the reference was ``u_egress_arbiter.entry[1][565]`` at SS and
-``g_return[6].u_return_link.data[1][9]`` at FF, and sign-off read the mean clock arrival at the
-port registers as 544.3 ps after the ``core_clk`` pin at SS and 355.8 ps at FF. All the top's
-registers, the port registers among them, were clocked 535.5 to 610.5 ps after the pin at SS
-(final stage of run top-04), and the port registers lay within 44.6 ps of their mean.
+run top-06 the reference was ``u_egress_arbiter.entry[0][220]`` at SS and
+``u_egress_arbiter.entry[0][1711]`` at FF, and sign-off read the mean clock arrival at the
+port registers as 516.8 ps after the ``core_clk`` pin at SS and 342.8 ps at FF. All the top's
+registers, the port registers among them, were clocked 537.6 to 577.4 ps after the pin at SS
+(final stage of run top-06), and the port registers lay within 17.5 ps of their mean.
 
 The chip must balance its feed handlers, gateway and cross consumer against this arrival. For
-example, if a feed handler's launching register is clocked 544 ps after the PLL pin at SS, its quote
+example, if a feed handler's launching register is clocked 517 ps after the PLL pin at SS, its quote
 may take up to 500 ps from that edge to reach the quote pins.
 
 Published shard latency
@@ -138,7 +139,7 @@ Run shard-08 published 272.7 ps over 5,304 sinks (earliest 248.1 ps, latest 301.
 60 ps transition, which misses the specification's 240 ps. The arrival at the loads of the pin was
 11.0 ps. The seven SRAM clock pins saw the clock 257.4 to 301.6 ps after the shard pin.
 Flat timing must match the published latency within 20 ps at all eight placements. In flat timing
-of run top-04 on shard-08 the placements read 270.3 to 274.2 ps at SS against 272.7 ps, counted
+of run top-06 on shard-09 the placements read 263.7 to 264.7 ps at SS against 272.7 ps, counted
 from the shard pin on the same terms as the published figure.
 
 Port budgets
@@ -256,7 +257,7 @@ In each chain the scan input of a flop takes the inverted output of the flop bef
 inverts at every flop and a chain with an odd number of flops shifts out the complement of what went
 in. The flow writes the order of each level's chains to ``scan_chains.txt`` in that level's build
 folder, which is not part of the hand-off. The scan shift simulation shifted a pattern through all
-240 chains of the routed netlists of runs top-04 and shard-08.
+240 chains of the routed netlists of runs top-06 and shard-09.
 
 Views
 -----
@@ -264,8 +265,8 @@ Views
 ``make handoff`` builds both levels and then writes the views below into ``build/handoff/``. None of
 them is committed. It stops when the flat timing reports are missing, unless
 ``HANDOFF_WITHOUT_FLAT=1`` is given, and then the hand-off holds no timing across both levels. The
-hand-off was built by ``make handoff`` on the closing run's databases (runs top-04
-and shard-08).
+hand-off of release 1.0 was built by ``make handoff`` on the databases of runs top-04 and
+shard-08; it was not rebuilt for run top-06.
 
 .. list-table::
    :header-rows: 1
@@ -370,23 +371,23 @@ row says otherwise.
      - (268.222, 0) to (308.222, 30.000) um
      - top-03, routed database (same scripts in top-04)
    * - Insertion, PLL pin to the latest sink
-     - 609.2 ps at SS (limit 590 ps, missed), 440.9 ps at FF
-     - top-04 with shard-08, flat
+     - 588.8 ps at SS (limit 590 ps), 433.5 ps at FF
+     - top-06 with shard-09, flat
    * - Skew over all registers and SRAM clock pins
-     - 75.2 ps at SS (limit 100 ps), 88.0 ps at FF
-     - top-04 with shard-08, flat
+     - 59.5 ps at SS (limit 100 ps), 82.2 ps at FF
+     - top-06 with shard-09, flat
    * - PLL pin to the shard clock pins
-     - 290.9 to 300.4 ps at SS
-     - top-04, final stage
+     - 291.2 to 296.2 ps at SS
+     - top-06, final stage
    * - Clock transition at the shard pins
-     - 78.3 to 102.9 ps at SS (60 ps assumed by the shard, missed)
-     - top-04 with shard-08, flat
+     - 49.6 to 54.0 ps at SS (60 ps assumed by the shard)
+     - top-06 with shard-09, flat
    * - Top registers
-     - 535.5 to 610.5 ps after the PLL pin at SS
-     - top-04, final stage
+     - 537.6 to 577.4 ps after the PLL pin at SS
+     - top-06, final stage
    * - Mean arrival at the port registers
-     - 544.3 ps at SS, 355.8 ps at FF
-     - top-04, sign-off
+     - 516.8 ps at SS, 342.8 ps at FF
+     - top-06, sign-off
    * - Published shard latency
      - 272.7 ps at a 60 ps pin transition (248.1 to 301.6 ps), limit 240 ps
      - shard-08
@@ -394,38 +395,40 @@ row says otherwise.
      - 257.4 to 301.6 ps after the shard pin
      - shard-08
    * - Placement latencies
-     - 270.3 to 274.2 ps at SS against 272.7 ps (limit 20 ps)
-     - top-04 with shard-08, flat
+     - 263.7 to 264.7 ps at SS against 272.7 ps (limit 20 ps)
+     - top-06 with shard-09, flat
    * - Flat setup, ``func``
-     - +21.1 ps at SS (inside shard 1)
-     - top-04 with shard-08, flat
+     - +21.2 ps at SS (inside shard 3)
+     - top-06 with shard-09, flat
    * - Flat setup, ``shift`` and ``capture``
-     - +1,355.7 ps at SS
-     - top-04 with shard-08, flat
+     - +1,277.4 ps at SS
+     - top-06 with shard-09, flat
    * - Flat hold
-     - +3.8 ps at FF (``g_return[1]`` into the egress arbiter)
-     - top-04 with shard-08, flat
-   * - Hold into shard 0 at the boundary
-     - 17.3 ps at FF (limit 15 ps), the other seven shards 32.9 ps or more
-     - top-04 with shard-08, flat
+     - +5.3 ps at FF (``g_return[7]`` into the egress arbiter); removal of ``rst_n`` at SS -2.1 ps in
+       ``capture``, +2.9 ps in ``shift``
+     - top-06 with shard-09, flat
+   * - Hold across the shard boundaries
+     - at least 34.4 ps at FF (into shard 2; limit 15 ps)
+     - top-06 with shard-09, flat
    * - Top setup and hold on the shard's model
-     - +33.8 ps and +3.7 ps (estimates)
-     - top-04, sign-off
+     - +57.5 ps and +5.3 ps (estimates); removal of ``rst_n`` at SS in ``shift`` and ``capture``
+       -0.6 ps
+     - top-06, sign-off
    * - Shard setup and hold
      - +21.1 ps and +7.2 ps (SRAM paths are estimates)
-     - shard-08, sign-off
+     - shard-09, sign-off
    * - Slew over 320 ps
-     - 2 pins in the top, none in the shard
-     - top-04 and shard-08, sign-off
+     - none in the top or the shard
+     - top-06 and shard-09, sign-off
    * - Clock slew over 60 ps at TT
-     - 11 register clock pins in the top (70.4 ps), none in the shard (44.7 ps)
-     - top-04 and shard-08, sign-off
+     - none in the top (37.7 ps) or the shard (44.7 ps)
+     - top-06 and shard-09, sign-off
    * - Static IR drop in the shard
      - 0.426% on ``VDD``, 0.367% on ``VSS`` (limit 0.5%, estimate)
      - shard-08, sign-off
    * - Static IR drop in the top
      - 1.358% on ``VDD``, 1.058% on ``VSS`` (limit 2.5%, estimate)
-     - top-04, sign-off
+     - top-06, sign-off
    * - Power in the testbench's sustained workload at TT
      - 27.3 mW per shard, 231.3 mW for the block (estimates)
      - shard-08 and top-04, sign-off
