@@ -101,10 +101,29 @@ route-damodar_peg: global-route-damodar_peg
 eco-damodar_peg: route-damodar_peg
 	@$(call top_corner_stage,5_3_eco,$(TOP)/5_2_route.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/clock_report.tcl,eco,latency=$(SHARD_LATENCY))
 
+# Hold and removal in the test modes, which no earlier stage times, by threshold-voltage swaps on
+# the routed database: same footprints, no routing (swap.tcl says why).
+.PHONY: swap-damodar_peg
+swap-damodar_peg: route-damodar_peg
+	@$(call top_corner_stage,5_3_swap,$(TOP)/5_2_route.odb $(TOP_FLOW)/extract.tcl,swap,)
+
+# The swap stage's check must fail on the routed top with no swaps: the reset's removal at SS in
+# shift is under the stage's 3 ps there (1.6 ps in run top-06).
+.PHONY: test-swap-damodar_peg
+test-swap-damodar_peg:
+	@mkdir -p build/top_flow/swap_bad
+	if env PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=build/top_flow/swap_bad \
+	  STAGE_INPUT=$(TOP)/5_2_route.odb STAGE_OUTPUT=build/top_flow/swap_bad/out.odb TOP_FLOW=$(TOP_FLOW) \
+	  SHARD_LIB_SLOW=$(SHARD_LIB_SLOW) SHARD_LIB_FAST=$(abspath $(SHARD_LIB_FAST)) SWAP_REPAIR_MODES= \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/swap.tcl > build/top_flow/swap_bad/swap.log 2>&1; then \
+	  echo "the swap stage passed a top without its swaps"; exit 1; fi
+	grep "under setup" build/top_flow/swap_bad/swap.log
+	@echo "the swap stage failed the bad case as it should"
+
 # Fill, the final database, its GDS merged with the shard's, the picture and the stage report
 .PHONY: final-damodar_peg
-final-damodar_peg: route-damodar_peg
-	@$(call top_corner_stage,6_final,$(TOP)/5_2_route.odb $(TOP_FLOW)/clock_report.tcl $(wildcard $(SHARD_GDS)),final,)
+final-damodar_peg: swap-damodar_peg
+	@$(call top_corner_stage,6_final,$(TOP)/5_3_swap.odb $(TOP_FLOW)/clock_report.tcl $(wildcard $(SHARD_GDS)),final,)
 	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(TOP)/6_final.odb PICTURE_FILE=$(TOP)/6_final.png \
 	  $(TOP_OPENROAD) flow/common/picture.tcl > $(TOP)/logs/6_final_picture.log 2>&1
 
