@@ -40,6 +40,14 @@ non-zero on a miss or on a figure that it cannot compute, and each has a bad cas
        clock pin as the shard counts it, and the transition at each shard's clock pin against the
        60 ps at which the latency is published
      - ``make test-targets``: six faulty figure sets, and a session without parasitics
+   * - Test-mode hold on the routed top
+     - The top's swap stage (``make swap-damodar_peg``, part of ``make final-damodar_peg``)
+     - Setup and hold at SS and FF in ``func``, ``shift`` and ``capture`` on the routed top's
+       extracted wires after its threshold-voltage swaps: the stage fails under 0 ps of setup or
+       3 ps of hold in any mode. It is a flow stage, not a sign-off check; the top's sign-off
+       judges the same paths with its own extraction
+     - ``make test-swap-damodar_peg``: the routed top without its swaps, whose reset removal at SS
+       reads 1.6 ps in ``shift`` and -0.9 ps in ``capture`` (run top-06's routed database)
    * - Floorplan rules
      - ``make check-peg_shard``, ``make check-damodar_peg``
      - Utilization, keep-out, pin sides, macro orientation, chains and routing layers
@@ -54,8 +62,13 @@ outline is frozen, and the floorplan check fails a die other than 183.222 x 151.
 netlist that fills more than 53.5% of the frozen core. After the clock tree and repair the target
 check allows up to 58%, the ceiling of the floorplan check.
 
-CI runs the reset simulation, the scan simulation of the stitched shard and every bad case.
-The checks on routed databases and flat timing run with the full sign-off (``make signoff``).
+CI runs the reset simulation, the scan simulation of the stitched shard and the bad cases of the
+scan simulation, the reset simulation, the targets check and the shard's floorplan and design
+checks. Two bad cases need the top's own layout, which CI does not build, and run by hand: the
+top's floorplan check (``make check-damodar_peg-bad``, on the stitched placement) and the swap
+stage (``make test-swap-damodar_peg``, on the routed top); both failed as they should on run
+top-06's databases. The checks on routed databases and flat timing run with the full sign-off
+(``make signoff``).
 
 Surviving mutants
 -----------------
@@ -68,8 +81,8 @@ then reaches shards 0 to 5 after their reset has ended, their time runs one tick
 stamps, and an add finds a quote stale one tick early under a limit of one tick. A pulse one edge
 later leaves the mutant uncaught, as expected.
 
-We read the other three against the RTL and the mutated netlist and found no output that they
-can change. Each was also made by hand in a copy of the RTL. Every bench run passes on it, and
+The other three were read against the RTL and the mutated netlist, and no output that they can
+change was found. Each was also made by hand in a copy of the RTL. Every bench run passes on it, and
 the shard's SRAM accesses (enable, write enable, address and write data) are the same as with the
 RTL in every run. The runs cancel 100 reads in shard 7 and 139 in shard 5, where the two mutants
 sit. This is an argument from reading and simulation, not a proof, and the draw is left as it is.

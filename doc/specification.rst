@@ -596,6 +596,16 @@ the 16-cycle stretch, the row register, the 256-cycle sweep, 16 initial credits,
 stages and the ready flop. *Damodar-PEG interface*, section Reset, gives 400 cycles as the bound.
 In ``test_mode`` the synchronizer is bypassed and scan controls the reset.
 
+The functional constraints bound ``rst_n`` to the synchronizer at 1,250 ps for recovery and
+declare it false for hold, since its release is asynchronous there. ``shift`` and ``capture`` time
+``rst_n`` like any input of the tester's period, with the removal check at both synchronizer
+stages. The flow's repair stages time ``func`` only, so the top's swap stage
+(``flow/damodar_peg/swap.tcl``) times each test mode on the routed, extracted top and gives cells
+on its short paths the slower threshold voltage of their footprint, which moves no pin or wire.
+On run top-06's routed database it swapped the last two of the reset's three buffers (BUFx6f from
+L to R, BUFx16f from SL to L) and one data buffer, and the worst hold at SS, the removal check before the swaps, went from 1.6 to 13.1 ps
+in ``shift`` and from -0.9 to 10.7 ps in ``capture`` (stage report ``5_3_swap.txt``, run top-07).
+
 The block has one functional clock domain, so a reset always acts on the whole block.
 
 Clocks
@@ -1035,4 +1045,4 @@ static IR drop, DRC and LVS. The project's own scripts cover the rest:
 * The SRAM power check above.
 
 The design is signed off when one ``make signoff`` run gives SIGNOFF PASS at both levels and these
-scripts pass. It has not been run yet.
+scripts pass. The README's Status gives the result of the latest such run.

@@ -175,6 +175,14 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
      - 0
      - 0
      - 310,330
+   * - :doc:`top-07`
+     - routed, SIGNOFF PASS
+     - +57.5 (flat +21.2)
+     - 0 (flat 0)
+     - +5.3 (flat +5.3; reset removal +11.0 at SS, flat +9.5)
+     - 0
+     - 0
+     - 310,330
 
 Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build. Run
 :doc:`eco-02` holds the three tries of the top's ECO stage on top-04's routed database, none of
@@ -183,5 +191,6 @@ which could be routed, so the release's top is top-04.
 .. image:: damodar_peg_routed.png
    :width: 300
 
-The picture shows the routed top of run top-06, made by the final stage of
-``make final-damodar_peg`` at commit a43bd29.
+The picture shows the routed top of run top-07, made by the final stage of
+``make final-damodar_peg`` at commit 617776c (top-07 routes as top-06, with three cells of
+another threshold voltage, which the picture does not show).

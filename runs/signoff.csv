@@ -7,7 +7,7 @@ damodar_peg,core_area_um2,308371
 damodar_peg,die_area_um2,310330
 damodar_peg,excepted_endpoints,6
 damodar_peg,exceptions,11
-damodar_peg,hold_slack_ns,-0.000605
+damodar_peg,hold_slack_ns,0.005303
 damodar_peg,max_delays_ns,1.25
 damodar_peg,period_ns,1.25
 damodar_peg,power_mw,231.395

@@ -4,19 +4,19 @@ Damodar-PEG is the peg repricer of a dark-pool matching chip, which forms the na
 
 ![Routed layout of Damodar-PEG](runs/damodar_peg_routed.png)
 
-The picture shows the routed top of run top-06 (release 1.0 had top-04), with the eight shards as blocks, made by the final stage of `make final-damodar_peg` at commit a43bd29.
+The picture shows the routed top of run top-07 (release 1.0 had top-04), with the eight shards as blocks, made by the final stage of `make final-damodar_peg` at commit 617776c.
 
 The folder doc/ holds the specification, the interface, the design review, the integration notes and the project's own checks. The folder runs/ holds the run records.
 
 ## Targets
 
-Every figure below comes from the closing run, `make signoff` at commit a43bd29 (runs shard-09 and top-06, records in runs/), unless its row names another run. The shard's layout and views are those of run shard-09, kept by that run because no input of their stages had changed, and its sign-off ran again. Timing holds at SS (0.63 V, 100 C) with 5% OCV and hold also at FF. Figures marked flat come from `make flat-timing` on the sign-off netlists and SPEF of both levels. Paths that touch the SRAM rest on its typical-only view and are estimates.
+Every figure below comes from the closing run, `make signoff` at commit 617776c (runs shard-09 and top-07, records in runs/), unless its row names another run. The shard's layout and views are those of run shard-09, and the top's routing that of run top-06, kept by that run because no input of their stages had changed; the top's swap and final stages and both sign-offs ran again. Timing holds at SS (0.63 V, 100 C) with 5% OCV and hold also at FF. Figures marked flat come from `make flat-timing` on the sign-off netlists and SPEF of both levels. Paths that touch the SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured (closing run) |
 | --- | --- | --- |
 | core_clk | 800 MHz | shard setup +21.1 ps (sign-off); top setup +57.5 ps on the shard's timing model (sign-off, on the chain-end input scan_in[228] into shard 7); flat +21.2 ps at SS (inside shard 3), setup met in every mode and corner |
-| Hold | met at FF | shard +7.2 ps, top +5.3 ps at FF (sign-off); flat +5.3 ps at FF; flat timing also reads the removal miss below, -2.1 ps at SS in capture. The top's sign-off fails one removal check at SS in shift and capture: rst_n to the reset synchronizer, -0.6 ps (Status) |
-| Scan shift | 100 MHz from a south-edge pin | shift mode setup +1,277.4 ps at the top, +4.93 ns on the chain-end inputs (sign-off) |
+| Hold | met at FF | shard +7.2 ps, top +5.3 ps at FF (sign-off); flat +5.3 ps at FF. Removal of rst_n at the reset synchronizer in shift and capture +11.0 ps at SS (sign-off), +9.5 ps flat (Status) |
+| Scan shift | 100 MHz from a south-edge pin | shift mode setup +4.92 ns at SS at the top (sign-off); flat +1,263.0 ps at SS, on the input-to-output path rst_n to quote0_ready |
 | Scan chains | full scan, at most 300 flops per chain | shard 24 chains of at most 221 flops, top 48 of at most 224; all 240 chains shift a pattern through on the routed netlists of both levels (scan shift simulation) |
 | Clock gating | used | 62 gates in the shard's netlist, copied by its tree into 384 leaf gates (shard-09); 79 in the top |
 | Setup and hold uncertainty | 40 ps and 8 ps | in every SDC and judged by sign-off |
@@ -26,7 +26,7 @@ Every figure below comes from the closing run, `make signoff` at commit a43bd29 
 | Sustained throughput (`events_per_kcycle`) | at least 3,990 events per 1,000 cycles | 3,994 (bench) |
 | Insertion delay from the PLL pin | at most 590 ps | 588.8 ps at SS, flat (433.5 ps at FF) |
 | Skew over all core_clk flops and SRAM clock pins | 100 ps | 59.5 ps at SS and 82.2 ps at FF, flat |
-| Shard clock pins from the PLL pin | at most 320 ps, within 10 ps | 291.2 to 296.2 ps, spread 5.0 ps (top-06, final stage) |
+| Shard clock pins from the PLL pin | at most 320 ps, within 10 ps | 291.2 to 296.2 ps, spread 5.0 ps (top-07, final stage) |
 | Published shard latency | about 220 ps, at most 240 ps | 272.7 ps at the 60 ps pin transition: missed (shard-09) |
 | Flat latency of each placement against the published one | within 20 ps | 263.7 to 264.7 ps against 272.7 ps at SS, flat |
 | Hold at every shard boundary | 15 ps at FF, flat | at least 34.4 ps at FF (into shard 2), flat |
@@ -79,14 +79,20 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 
 ## Status
 
-The closing run, `make signoff` at commit a43bd29 in the project's checkout with its build folder, gives:
+The closing run, `make signoff` at commit 617776c in the project's checkout with its build folder, gives `7 passed, 0 open, 0 failed`:
 
-- The shard (run shard-09, its layout kept from that run because no input of its stages had changed): SIGNOFF PASS, 28 passed.
-- The top (run top-06, rebuilt from its clock tree stage): SIGNOFF FAIL, 28 passed, failed: slack. One removal check misses at SS in `shift` and `capture`: `rst_n` to the reset synchronizer's two stages (`u_reset_sync.meta`, `.synced`), -0.6 ps. The functional SDC declares `rst_n` false for hold, so no repair stage of the flow sees the removal check that the test modes time; run top-05 met it only because its synchronizer's clock came earlier. The fix, not yet built, is to repair hold with the test modes' constraints as well, or to give the reset's three buffers the slower threshold voltage of their footprint, which needs no new routing. It stands in signoff/pending.
-- The project's checks: scan shift simulation of both levels, the reset simulation and the targets check pass; flat timing fails on the same removal check (-2.1 ps at SS in capture) and passes everything else: insertion 588.8 ps against 590 ps, func setup +21.2 ps (the chain-end path that read -2.9 ps in top-05 now passes), skew, the eight placements, pin transitions and boundary hold (runs/top-06-flat-timing.txt).
+- The shard (run shard-09, its layout kept because no input of its stages had changed): SIGNOFF PASS, 28 passed; setup +21.1 ps at SS, hold +7.2 ps at FF.
+- The top (run top-07: top-06's routing, then the new swap stage and the final stage): SIGNOFF PASS, 29 passed; setup +57.5 ps at SS, hold +5.3 ps at FF, removal of `rst_n` at the reset synchronizer +11.0 ps at SS in `shift` and `capture` (top-06: -0.6 ps).
+- The project's checks: scan shift simulation of both levels (240 of 240 chains), the reset simulation, the targets check and flat timing pass; flat timing reads insertion 588.8 ps against 590 ps, func setup +21.2 ps, and the reset removal +9.5 ps at SS in `capture` (runs/top-07-flat-timing.txt).
 
-Run top-06 changed two things against top-05 (the previous sign-off PASS at the top): each row's shard pin buffers hang on a driver of their own, which brought the latest shard pin 3.4 ps earlier extracted (296.2 against 299.6 ps), and the chain-end paths are repaired 80 ps inside their budgets on the global routes, since the global routes read them up to 60 ps faster than extraction. A first build of it (commit 593d108) let the repair remove buffers on those wires and left four chain pins of shard 7 at up to 776 ps of slew; the repair now keeps its buffers (runs/top-06.rst).
+Run top-06 failed one check: the removal of `rst_n` at the synchronizer in the test modes, -0.6 ps at SS. The functional SDC declares `rst_n` false for hold and every repair of the flow times `func` alone, so no stage saw it. The top's swap stage (`make swap-damodar_peg`, between detailed routing and the final stage) now times `shift` and `capture` on the routed, extracted top and gives cells on their short paths the slower threshold voltage of their footprint, where the setup slack through them is large in the mode and in `func`; no pin or wire moves. It swapped two of the reset's three buffers and one data buffer, and fails if any mode ends under 0 ps of setup or 3 ps of hold (runs/top-07.rst). The pre-route repairs still time `func` alone.
 
-Release 1.0 (tag `v1.0`, commit 9be2266, runs shard-08 and top-04) is not signed off at the top. The ECO stage on the routed top (`make eco-damodar_peg`, outside the build chain) still cannot reroute only the nets it touched (run eco-02). `make handoff` builds the views of the current databases into build/handoff/ (see *Damodar-PEG integration notes*, Views); they were not rebuilt for run top-06. `signoff run --release` was not run, since items are open.
+Open, each with its best figure:
+
+- Insertion passes by 1.2 ps (588.8 ps against 590 ps), short of the integration notes' 580 ps budget; the shards' published latency, 272.7 ps, stays over the specification's 240 ps.
+- The ECO stage on the routed top (`make eco-damodar_peg`, outside the build chain) still cannot reroute only the nets it touched: three tries on top-04 (run eco-02) stopped in the router's incremental mode on kept wires at untouched pins, or ran out of memory in a full reroute. The swap stage is the routed top's scripted ECO, since it needs no routing. The row `eco-damodar_peg` in signoff/pending records it.
+- The shard's timing model gives each input scalar setup and hold constraints, blind to the slew at the pin (runs/top-06.rst); the top's repair keeps its buffers on the chain-end wires for that reason.
+
+Release 1.0 (tag `v1.0`, commit 9be2266, runs shard-08 and top-04) is not signed off at the top. `make handoff` builds the views of the current databases into build/handoff/ (see *Damodar-PEG integration notes*, Views). `signoff run --release` was not run.
 
 `signoff` is used as installed, and no item is open because of the command itself.
