@@ -93,6 +93,6 @@ Open, each with its best figure:
 - The ECO stage on the routed top (`make eco-damodar_peg`, outside the build chain) still cannot reroute only the nets it touched: three tries on top-04 (run eco-02) stopped in the router's incremental mode on kept wires at untouched pins, or ran out of memory in a full reroute. The swap stage is the routed top's scripted ECO, since it needs no routing. The row `eco-damodar_peg` in signoff/pending records it.
 - The shard's timing model gives each input scalar setup and hold constraints, blind to the slew at the pin (runs/top-06.rst); the top's repair keeps its buffers on the chain-end wires for that reason.
 
-Release 1.0 (tag `v1.0`, commit 9be2266, runs shard-08 and top-04) is not signed off at the top. `make handoff` builds the views of the current databases into build/handoff/ (see *Damodar-PEG integration notes*, Views). `signoff run --release` was not run.
+Release 1.0 (tag `v1.0`, commit 9be2266, runs shard-08 and top-04) is not signed off at the top. `make handoff` builds the views of the current databases into build/handoff/ (see *Damodar-PEG integration notes*, Views); `make do-handoff` built them for runs top-07 and shard-09 after the closing run. `signoff run --release` was not run.
 
 `signoff` is used as installed, and no item is open because of the command itself.
