@@ -118,8 +118,13 @@ proc scan_reorder_by_leaf {ends report_file} {
   }
   close $report
 
-  # Buffers that the old chain wires passed and that now drive nothing go.
-  set passed [lsort -unique $passed]
+  # Buffers that the old chain wires passed and that now drive nothing go, in the order that the
+  # walk met them. The order of removal decides which database ids later cells reuse: sorted as
+  # handles, which hold addresses, it gave each run of the stage other ids and global routing
+  # other routes from the same placement.
+  set unique {}
+  foreach inst $passed { dict set unique [$inst getName] $inst }
+  set passed [dict values $unique]
   set removed 0
   set changed 1
   while {$changed} {
@@ -143,7 +148,7 @@ proc scan_reorder_by_leaf {ends report_file} {
         lappend kept $inst
       }
     }
-    set passed [lsort -unique $kept]
+    set passed $kept
   }
   puts "scan: chains reordered by clock leaf: $hops_before hops between leaves before, $hops_after after; $removed chain buffers removed"
 }
