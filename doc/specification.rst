@@ -974,6 +974,9 @@ Pins and layers
 The quote and order ports sit on the north edge at the spine, and the cross port and the scan
 pins on the south edge. The south band holds the clock mux, ``reset_sync``, the egress arbiter, the
 cross and scan pins and the PLL keep-out, which has no cells and no M1 to M7 routing inside it.
+The PLL output reaches ``core_clk`` through a strip 2 um tall along the south edge, from the pin to
+the keep-out's west side, and that strip is kept clear in the same way: the rows beside it end
+1 um west of the pin, and M1 to M7 are obstructed from 0.1 um east of the pin to the keep-out.
 
 Shards route signals on M1 to M6 and the top on M1 to M7, with the top's signals over the shards on
 M7 only. M8 and M9 carry power.

@@ -41,7 +41,10 @@ proc add_rows {name west east south north} {
 # south band, split by the keep-out below its north edge
 set band_top [expr {floor($south_band / $row_height) * $row_height}]
 set core_east [expr {$die_width - $core_margin_x}]
-add_rows south_west $core_margin_x $keepout_west $core_margin_y $keepout_north
+# Rows beside the PLL strip end 1 um west of the core_clk pin, so that no cell lies in the strip.
+set strip_rows_north [expr {ceil($strip_north / $row_height - 1e-6) * $row_height}]
+add_rows south_west_strip $core_margin_x [expr {$clock_pin_x - 1.0}] $core_margin_y $strip_rows_north
+add_rows south_west $core_margin_x $keepout_west $strip_rows_north $keepout_north
 add_rows south_east $keepout_east $core_east $core_margin_y $keepout_north
 add_rows south $core_margin_x $core_east $keepout_north $band_top
 

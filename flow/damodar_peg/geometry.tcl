@@ -38,3 +38,8 @@ proc shard_origin {shard} {
 set keepout_west [expr {$spine_east + 10.0}]
 set keepout_east [expr {$keepout_west + 40.0}]
 set keepout_north 30.0
+
+# The PLL output reaches core_clk through a strip 2 um tall along the south edge, from the pin,
+# 2 um west of the keep-out, to the keep-out's west side.
+set clock_pin_x [expr {$keepout_west - 2.0}]
+set strip_north 2.0

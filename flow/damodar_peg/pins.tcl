@@ -48,7 +48,15 @@ place_run $cross [expr {$spine_middle - [llength $cross] * $step / 2}] $step sou
 
 # Clock and test controls sit against the keep-out's west side, where the PLL output and the
 # clock mux are.
-place_run [list rst_n scan_en test_mode scan_clk core_clk] [expr {$keepout_west - 2.0 - 4 * $step}] $step south
+place_run [list rst_n scan_en test_mode scan_clk core_clk] [expr {$clock_pin_x - 4 * $step}] $step south
+
+# The chip routes the PLL output through the strip, so M1 to M7 are closed there for the top. The
+# closure starts 0.1 um east of the pin, which keeps the pin's own access clear of it.
+set clock_box [[lindex [[[ord::get_db_block] findBTerm core_clk] getBPins] 0] getBBox]
+set strip [list [expr {[ord::dbu_to_microns [$clock_box xMax]] + 0.1}] 0 $keepout_west $strip_north]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  create_obstruction -region $strip -layer $layer
+}
 
 # Scan chains: the top's first half and the west shards' chains west of the spine, the rest east
 # of the keep-out. Each chain's input and output pins are neighbours.

@@ -13,12 +13,33 @@ set supply_layers {M8 V8 M9}
 set obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # The bloated obstruction ends at the outermost shape, a micron inside the west edge, so it is
-# widened to the die to keep the chip's wires out of that strip.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set die_rect [format "     RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+# replaced by rectangles that cover the whole die except the PLL keep-out and the strip from it to
+# core_clk, where the chip places the PLL and routes its output.
+source [file join [file dirname [info script]] pll_regions.tcl]
+set open_boxes [list $keepout_box $strip_box]
+set edges [list [$die xMin] [$die xMax]]
+foreach box $open_boxes {
+  lappend edges [lindex $box 0] [lindex $box 2]
+}
+set edges [lsort -integer -unique $edges]
+set obstruction_rects {}
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+  set bottom [$die yMin]
+  foreach box [lsort -integer -index 1 $open_boxes] {
+    lassign $box box_west box_south box_east box_north
+    if {$box_west >= $east || $box_east <= $west} continue
+    if {$box_south > $bottom} {
+      lappend obstruction_rects [list $west $bottom $east $box_south]
+    }
+    set bottom [expr {max($bottom, $box_north)}]
+  }
+  if {$bottom < [$die yMax]} {
+    lappend obstruction_rects [list $west $bottom $east [$die yMax]]
+  }
+}
+set obstruction_lines [lmap rect $obstruction_rects {
+  format "     RECT  %s %s %s %s ;" {*}[lmap value $rect { ord::dbu_to_microns $value }]
+}]
 
 set handle [open $raw_lef]
 set lines [split [read $handle] \n]
@@ -62,6 +83,10 @@ foreach line $lines {
   set shape_line [regexp {^\s+(RECT|POLYGON) } $line]
   if {$section eq "obs" && $layer_line} {
     set keep [expr {$layer in $obstruction_layers}]
+    if {$keep} {
+      lappend kept $line {*}$obstruction_lines
+      continue
+    }
   } elseif {$section eq "pin" && $supply_pin && $layer_line} {
     set keep [expr {$layer in $supply_layers}]
   }
@@ -76,7 +101,7 @@ foreach line $lines {
   } elseif {!$keep && ($layer_line || $shape_line)} {
     continue
   } elseif {$section eq "obs" && $shape_line} {
-    set line $die_rect
+    continue
   }
   lappend kept $line
 }
