@@ -123,7 +123,7 @@ test-swap-damodar_peg:
 # Fill, the final database, its GDS merged with the shard's, the picture and the stage report
 .PHONY: final-damodar_peg
 final-damodar_peg: swap-damodar_peg
-	@$(call top_corner_stage,6_final,$(TOP)/5_3_swap.odb $(TOP_FLOW)/clock_report.tcl $(wildcard $(SHARD_GDS)),final,)
+	@$(call top_corner_stage,6_final,$(TOP)/5_3_swap.odb $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/shard_gds.py $(wildcard $(SHARD_GDS)),final,)
 	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(TOP)/6_final.odb PICTURE_FILE=$(TOP)/6_final.png \
 	  $(TOP_OPENROAD) flow/common/picture.tcl > $(TOP)/logs/6_final_picture.log 2>&1
 

@@ -107,14 +107,22 @@ set layer_file $level_dir/6_final.lyt
 exec $::env(PYTHON_EXE) $flow_home/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
   --output $layer_file --lef-files $tech_lef {*}$cell_lefs [file normalize $::env(SHARD_LEF)] \
   --reference-dir [file normalize $level_dir]
-set gds_files {}
+set kit_gds {}
 foreach vt {L R SL} {
-  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+  lappend kit_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
+set gds_files $kit_gds
 # The kit's SRAM has no layout, so its cells inside the shard's GDS stay empty.
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 if {[file exists $::env(SHARD_GDS)]} {
-  lappend gds_files $::env(SHARD_GDS)
+  # The merge adds same-named cells from every file together, and the shard's GDS has its own
+  # copies of the kit's cells and the tech vias. The merge takes a copy of it with those cells
+  # emptied, after shard_gds.py has checked that each matches the cell that replaces it.
+  set shard_copy $level_dir/6_final_shard.gds
+  exec klayout -zz -rd design_name=damodar_peg -rd in_def=$level_dir/6_final.def -rd in_files=[join $kit_gds " "] \
+    -rd shard_file=$::env(SHARD_GDS) -rd out_file=$shard_copy -rd tech_file=$layer_file \
+    -r $::env(TOP_FLOW)/shard_gds.py >@ stdout 2>@ stderr
+  lappend gds_files $shard_copy
 } else {
   # Streamed with an empty shard cell until the shard's GDS exists, and the report says so.
   puts "gds: no shard GDS at $::env(SHARD_GDS); the shard cells stay empty"

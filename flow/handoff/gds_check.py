@@ -1,4 +1,4 @@
-# Hand-off GDS: the named cell must be present with content, then the file is copied
+# Hand-off GDS, checked for the named cell and for doubled leaf cells, then copied
 import argparse
 from collections import Counter
 import shutil
@@ -32,7 +32,8 @@ if shapes == 0 or box.empty():
 
 placements = sum(parent.inst().size() for parent in cell.each_parent_inst())
 
-# A merge that takes one library cell from two files stacks every one of its shapes twice.
+# A merge that takes one library cell from two files stacks every one of its shapes twice. Some of
+# the kit's cells repeat a pin label, so a cell counts only when every shape in it is doubled.
 doubled = []
 for each in layout.each_cell():
     if each.child_cells() or each.is_empty():
@@ -57,5 +58,8 @@ lines = [
 with open(arguments.report, "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
+if doubled:
+    sys.exit(f"gds_check: FAIL: {len(doubled)} leaf cells in {arguments.gds} hold every shape twice, "
+             f"such as {' '.join(sorted(doubled)[:4])}")
 
 shutil.copyfile(arguments.gds, arguments.copy_to)
