@@ -36,6 +36,10 @@ help:
 	@echo "make handoff               (default) views of both levels for chip integration, in build/handoff"
 	@echo "make do-handoff            the same views from the existing final databases, without the flow"
 	@echo "make test-handoff          the hand-off scripts on bad inputs, which must fail"
+	@echo "make check-handoff-sdc     each hand-off SDC read in plain OpenSTA and held to the sign-off run's budgets"
+	@echo "make test-handoff-sdc      that check on bad SDCs, which must fail"
+	@echo "make signoff               both levels rebuilt, signoff on each, the project's checks"
+	@echo "make release               the same with signoff --release at each level, then the hand-off"
 
 # ------------------------------------------------------------------------------
 # peg_shard
@@ -237,6 +241,12 @@ $(SHARD_LEF) $(SHARD_LIB_SLOW) &:
 signoff:
 	bash scripts/signoff_all.sh
 
+# The same run with the release bars: signoff --release at each level after its recorded run,
+# and the hand-off views of the run's databases with its flat timing
+.PHONY: release
+release:
+	SIGNOFF_RELEASE=1 bash scripts/signoff_all.sh
+
 include mk/model.mk
 
 LEVELS := peg_shard
@@ -247,6 +257,7 @@ endif
 include mk/checks.mk
 include mk/targets.mk
 include mk/handoff.mk
+include mk/handoff_sdc.mk
 
 .PHONY: synth floorplan place
 synth: $(addprefix synth-,$(LEVELS))

@@ -64,13 +64,19 @@ file delete $output
 
 # expected views
 set expected(damodar_peg) {
-  damodar_peg.gds damodar_peg.lef damodar_peg_slow.lib damodar_peg_fast.lib damodar_peg_slow.spef
-  damodar_peg_fast.spef damodar_peg.v damodar_peg_func.sdc damodar_peg_shift.sdc damodar_peg_capture.sdc
+  damodar_peg.gds damodar_peg.lef damodar_peg_slow.lib damodar_peg_typ.lib damodar_peg_fast.lib
+  damodar_peg_slow.spef damodar_peg_typ.spef damodar_peg_fast.spef damodar_peg.v
 }
 set expected(peg_shard) {
   peg_shard.gds peg_shard.lef peg_shard_slow.lib peg_shard_typ.lib peg_shard_fast.lib peg_shard.v
-  peg_shard_slow.spef peg_shard_typ.spef peg_shard_fast.spef peg_shard_func.sdc peg_shard_shift.sdc
-  peg_shard_capture.sdc peg_shard_datasheet.txt
+  peg_shard_slow.spef peg_shard_typ.spef peg_shard_fast.spef peg_shard_datasheet.txt
+}
+foreach level {damodar_peg peg_shard} {
+  foreach mode {func shift capture} {
+    foreach corner {slow typ fast} {
+      lappend expected($level) ${level}_${mode}_${corner}.sdc
+    }
+  }
 }
 foreach level {damodar_peg peg_shard} {
   foreach name $expected($level) {
@@ -95,6 +101,8 @@ set shard_gds_text [read_file $shard_gds_report]
 set shard_empty [field $shard_gds_text {^empty cells: (.*)$} $shard_gds_report]
 set shard_doubled [field $shard_gds_text {^leaf cells with every shape twice: (\d+)} $shard_gds_report]
 
+set keepout_report $stages/damodar_peg_keepout.txt
+set keepout_note [string trim [field [read_file $keepout_report] {^(keep-out .*)$} $keepout_report]]
 set lef_report $stages/damodar_peg_lef.txt
 set lef_counts [dict create]
 foreach line [split [read_file $lef_report] \n] {
@@ -151,45 +159,45 @@ if {"fakeram_256x128" in [concat $top_empty $shard_empty]} {
   set sram_note "The kit's SRAM (fakeram_256x128) has no layout, so its cell is empty in both files and
     the SRAMs are present only as LEF and Liberty views."
 }
-set doubled_note ""
-if {$top_doubled || $shard_doubled} {
-  set doubled_note "In damodar_peg.gds $top_doubled of the kit's cells, and in peg_shard.gds $shard_doubled, hold
-    every shape twice, since the merge took them from the kit's GDS and again from the shard's. The
-    copies coincide, so they add no geometry, but the file is larger than it needs to be."
-}
 lappend lines {*}[paragraph "GDS. damodar_peg.gds holds the routed top with the shard's layout merged in: cell peg_shard,
   placed $shard_placements times, has $shard_cell. Empty cells in damodar_peg.gds: $top_empty. Empty cells
-  in peg_shard.gds: $shard_empty. $sram_note $doubled_note"]
+  in peg_shard.gds: $shard_empty. $sram_note Every cell is defined once: $top_doubled leaf cells of
+  damodar_peg.gds and $shard_doubled of peg_shard.gds hold their shapes twice."]
 lappend lines {*}[paragraph "LEF. damodar_peg.lef gives [lef_count kept {use SIGNAL}] signal pins, VDD as a pin of
   [lef_count kept {VDD M8}] M8 and [lef_count kept {VDD M9}] M9 straps, VSS as a pin of [lef_count kept {VSS M8}] M8
-  and [lef_count kept {VSS M9}] M9 straps, each with the V8 vias between its straps, and obstructions over the
-  die on [join $obstruction_layers {, }]. The top has no supply terminals, so write_abstract_lef made supply pins of the
+  and [lef_count kept {VSS M9}] M9 straps, each with the V8 vias between its straps, and obstructions on
+  [join $obstruction_layers {, }] over the die except the PLL keep-out and the 2 um strip from its west side to
+  the core_clk pin, which the chip uses for the PLL and its output ($keepout_note). The top has no supply terminals, so write_abstract_lef made supply pins of the
   whole grid ($dropped_shapes shapes on [join [lsort -unique $dropped_pin_layers] {, }] and $dropped_vias vias below M8)
   and also obstructed [join $dropped_obstructions {, }] over the die. These were removed from the pins and the
   obstructions. peg_shard.lef is the shard's abstract as the top's flow reads it."]
 lappend lines {*}[paragraph "Liberty. The top's models are written in func mode, each by a session that loads one corner
-  (SS or FF) of the kit's cells, the SRAM and the shard, with the constraints' driving cells left out.
+  (SS, TT or FF) of the kit's cells, the SRAM and the shard, with the constraints' driving cells left out.
   The shard's models at SS, TT and FF are written one corner per session by its flow. The SRAM view is
   typical only, so every arc through an SRAM is an estimate."]
-set sourced {}
-set mean_arrival 0
+set runs {}
 foreach file [lsort [concat [glob -directory $top *.sdc] [glob -directory $shard *.sdc]]] {
   set text [read_file $file]
-  foreach {- script} [regexp -all -inline -line {^\s*source\s+(\S+)} $text] {
-    dict lappend sourced $script [file tail $file]
+  if {[regexp -line {^\s*source\s} $text] || [regexp {\m(at_mean_arrival|mean_clock_arrival)\M|-reference_pin} $text]} {
+    fail "$file sources a file or measures the clock itself"
   }
-  incr mean_arrival [regexp {\mat_mean_arrival\M} $text]
+  if {![regexp -line {^# layout run: (.*)$} $text -> run]} { fail "$file names no run" }
+  dict set runs $run 1
 }
-dict for {script files} $sourced {
-  lappend lines {*}[paragraph "SDC. [join $files {, }] source $script, which must be present wherever
-    these constraints are read. [expr {$mean_arrival ? "It gives at_mean_arrival, the procedure that
-    places the port budgets at the mean clock arrival." : ""}]"]
-}
-set top_same [same_parasitics $top/damodar_peg_slow.spef $top/damodar_peg_fast.spef]
+lappend lines {*}[paragraph "SDC. Each level has one file per mode (func, shift, capture) and corner (slow, typ,
+  fast). Every port delay is a number measured on this layout at that corner: the port budget plus the
+  late or early clock arrival at the reference register named in the file's comments, the register nearest
+  the mean clock arrival. Nothing is sourced. make check-handoff-sdc read each file in a plain OpenSTA
+  session on these netlists, views and SPEF and held every port's budget to the one that the sign-off run
+  used. Runs: [join [dict keys $runs] {; }]. Note that with the kit's sequential Liberty as it stands,
+  OpenSTA gives the registers behind a clock gate no clock in shift mode, since the gate's CLK to GCLK arc
+  carries a when condition on SE and ENA. The check reads copies of those files without that condition."]
+set top_same [expr {[same_parasitics $top/damodar_peg_slow.spef $top/damodar_peg_typ.spef] &&
+  [same_parasitics $top/damodar_peg_slow.spef $top/damodar_peg_fast.spef]}]
 set shard_same [expr {[same_parasitics $shard/peg_shard_slow.spef $shard/peg_shard_typ.spef] &&
   [same_parasitics $shard/peg_shard_slow.spef $shard/peg_shard_fast.spef]}]
 lappend lines {*}[paragraph "SPEF. ASAP7 has a single RC rule set, so the SPEF files of every corner come from the same
-  rules. The top's slow and fast SPEF [expr {$top_same ? "hold the same parasitics" : "differ"}], and the
+  rules. The top's three SPEF files [expr {$top_same ? "hold the same parasitics" : "differ"}], and the
   shard's three [expr {$shard_same ? "hold the same parasitics" : "differ"}]."]
 if {[file isfile $flat_summary]} {
   set failing [regexp -all -line {\mFAIL$} [read_file $flat_summary]]

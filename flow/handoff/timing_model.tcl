@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 # With several corners loaded the fast model gets the slow clock-to-output and hides hold at
 # the chip, so each corner is written by a session of its own.
 set corner $::env(VIEW_CORNER)
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS typ TT fast FF} $corner]
 set libs {}
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
