@@ -52,6 +52,25 @@ non-zero on a miss or on a figure that it cannot compute, and each has a bad cas
      - ``make check-peg_shard``, ``make check-damodar_peg``
      - Utilization, keep-out, pin sides, macro orientation, chains and routing layers
      - ``make test-check-floorplan``, ``make check-damodar_peg-bad``
+   * - Hand-off abstract
+     - Part of ``make handoff`` (``flow/handoff/abstract_check.tcl``)
+     - The top's LEF obstructs M1 to M7 over the whole die except the PLL keep-out and the strip
+       from it to ``core_clk``, and leaves nothing inside them; the top's database has no cell,
+       wire or via in them other than the pin and its own wire
+     - ``make test-handoff``: the abstract with whole-die obstructions, and one with an M4
+       rectangle left out
+   * - Hand-off GDS
+     - Part of ``make handoff`` (``flow/handoff/gds_check.py``)
+     - The shard's cell is present with its layout, and no leaf cell holds every shape twice
+     - ``make test-handoff``: a layout without the shard, and the top merged with the shard's GDS as
+       it stands (176 doubled cells)
+   * - Hand-off SDC
+     - ``make check-handoff-sdc`` (part of ``make handoff``)
+     - Each level's SDC per mode and corner read in plain OpenSTA on the hand-off netlist, Liberty
+       and SPEF: nothing sourced, every port delayed, no unconstrained endpoint, and each port's
+       budget within 0.5 ps of the sign-off run's
+     - ``make test-handoff-sdc``: the working SDC, which sources a file, a budget 5 ps off, and an
+       output without its delay
 
 The scan simulation has no cell delays beyond a short clock-to-output on the flops. It proves the
 chains' connections, their inversion, the scan clock path through ``clock_mux`` and the clock

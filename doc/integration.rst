@@ -80,15 +80,21 @@ PLL pin and keep-out
 
 The chip's PLL sits in a keep-out of 40 x 30 um on the south edge of the block, from
 (268.222, 0) to (308.222, 30.000) um, which starts 10 um east of the spine. The block places no
-cells there and routes nothing on M1 to M7 inside it. In the database of run top-03 (the same
-keep-out script built top-04) the keep-out is
-a placement blockage and a routing obstruction on M1 to M7 of that rectangle.
+cells there and routes nothing on M1 to M7 inside it. In the database the keep-out is a placement
+blockage and a routing obstruction on M1 to M7 of that rectangle.
 
-The ``core_clk`` pin is the PLL pin. Its centre is at (266.220, 0.120) um, 2.0 um west of the
-keep-out's west side. The PLL output leaves the keep-out on its west side and reaches the pin
-with a short wire. Note that the LEF abstract obstructs M1 to M7 over the whole die, the keep-out
-and that 2 um strip included, so the chip must open the obstructions there before it places the
-PLL and routes its output.
+The ``core_clk`` pin is the PLL pin, on M5 at (266.208, 0) to (266.232, 0.240) um, 2.0 um west of
+the keep-out's west side. The PLL output leaves the keep-out on its west side and reaches the pin
+through a strip 2 um tall along the south edge, from the pin's west edge to the keep-out, that is
+(266.208, 0) to (268.222, 2.000) um. The block keeps that strip clear as well. Its rows end 1 um
+west of the pin, and M1 to M7 are obstructed in the top's database from 0.1 um east of the pin to
+the keep-out, so only the pin and its own wire lie in the strip.
+
+The LEF abstract leaves the keep-out and the strip out of its M1 to M7 obstructions, which cover
+the rest of the die as four rectangles a layer. The chip can place its PLL and route its output
+to the pin with the block's views as they are. The hand-off's abstract check fails on an
+obstruction inside either region, on any part of the die outside them that is left open, and on
+any shape of the block in them other than the ``core_clk`` pin and its wire.
 
 Clock
 -----
@@ -180,84 +186,22 @@ north shards nearly the whole period. The inputs are timed as driven by ``BUFx4_
 the outputs as driving 10 fF. The constraints add 40 ps of setup and 8 ps of hold uncertainty and
 derate cells by 5% early and late.
 
-Every handed-off SDC, of the top and of the shard, sources the signoff tool's
-``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which returns the words
-``-clock CLOCK -reference_pin PIN`` that the external delays use. Integration must therefore have
-that file where the constraints are read, or must replace each call by what it returns on this
-layout at each corner (for the top, the SS and FF reference pins above). The procedure measures
-the propagated clock only. In a session whose clocks are still ideal it returns ``-clock CLOCK``
-alone, and the budgets then count from the clock edge at the pin.
+The flow and sign-off read the working constraints, which place the budgets with the sign-off
+tool's ``at_mean_arrival``. The hand-off does not: each level gets one SDC per mode and corner,
+written by ``make handoff`` from the routed layout with the parasitics that the hand-off ships. In
+it every external delay is a plain number, the budget plus the clock's late (``-max``) or early
+(``-min``) arrival at the reference register for an input, and the budget minus that arrival for
+an output. The reference register, its two arrivals and the layout's run are given in a comment,
+and the file sets the clocks propagated, since the numbers hold only then. Nothing is sourced, so
+any STA reads the files as they are. ``make check-handoff-sdc`` reads each one in a plain OpenSTA
+session on the hand-off netlist, Liberty and SPEF of its corner, and fails on a sourced file, on
+a port without its delay, on an unconstrained endpoint and on any port whose budget differs from
+the one that the sign-off run used by more than 0.5 ps.
 
-Power
------
-
-The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.63 V in the SS views. The shards'
-M6 straps join M7 straps of the top, which join a mesh on M8 and M9. In the database of run top-04
-each net has straps of 1.6 um every 10 um, horizontal on M8 and vertical on M9, with the ``VSS``
-straps 5 um from the ``VDD`` straps (67 M8 and 45 M9 straps per net). The top's database has no
-supply terminals, and the LEF abstract gives ``VDD`` and ``VSS`` as pins of their M8 and M9 straps.
-
-The chip must feed each rail from bumps 50 um apart. The top's sign-off configuration models them
-as 16 um pads, ``VDD`` centred at 25 um and then every 50 um both ways (9 x 13 = 117 bumps) and
-``VSS`` offset from them by 25 um (8 x 13 = 104 bumps). Each pad feeds the M9 straps of its net
-that it covers, at three points along each strap. The IR figures hold only for a bump grid at least
-this dense.
-
-The static drop limit is 3% per rail, counted from the bumps. The drops of the two levels add, so
-the limit is shared as 0.5% inside each shard and 2.5% in the top, from the bumps to the shard
-pins. Both analyses take the power of the cells from the testbench's sustained workload at TT. The
-limit assumes 2.0 mW per SRAM at full load, and the shard's analysis takes each SRAM's power from
-its typical-only Liberty view, which gave at least 2.290 mW in run shard-08. In that run the
-shard's drop was 0.426% on ``VDD`` and 0.367% on ``VSS``, fed at its M6 pins. In run top-04 the
-top's drop was 1.358% on ``VDD`` and 1.058% on ``VSS``, with each shard drawing the 27.3 mW of its
-own run (231.3 mW for the block in the sustained workload). Both figures rest on the typical-only
-SRAM view and are estimates.
-
-Reset
------
-
-``rst_n`` is an asynchronous, active-low input on the south edge beside ``core_clk``. The block
-synchronizes it and stretches it to 16 cycles after it is seen high, however short the pulse. All
-``_ready`` outputs and ``cross_valid`` are low during reset, and the ports open at most 400 cycles
-after ``rst_n`` rises, once the shards have cleared their SRAMs. A reset discards all state and
-configuration. The block has one functional clock domain, so a reset always acts on the whole
-block. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` drives the internal reset
-directly.
-
-Test
-----
-
-Every flop except the two reset synchronizer stages is on a scan chain, and no compression is used.
-Each clock gate takes ``scan_en`` on its test enable, which lets the gated flops shift.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Dir
-     - Use
-   * - ``scan_clk``
-     - in
-     - Shift and capture clock, 100 MHz
-   * - ``test_mode``
-     - in
-     - Selects ``scan_clk`` and bypasses the reset synchronizer. Low in functional mode.
-   * - ``scan_en``
-     - in
-     - Shift when high, capture when low with ``test_mode`` high
-   * - ``scan_in[239:0]``
-     - in
-     - Chain inputs. Bits 47:0 feed the top's 48 chains, then each shard in order takes 24 bits.
-   * - ``scan_out[239:0]``
-     - out
-     - Chain outputs, numbered as ``scan_in``
-
-The block has 240 chains, 48 of the top and 24 in each shard, and a chain holds at most 280 flops.
-In each chain the scan input of a flop takes the inverted output of the flop before it, so the data
-inverts at every flop and a chain with an odd number of flops shifts out the complement of what went
-in. The flow writes the order of each level's chains to ``scan_chains.txt`` in that level's build
-folder, which is not part of the hand-off. The scan shift simulation shifted a pattern through all
-240 chains of the routed netlists of runs top-07 and shard-09.
+Note that OpenSTA with the kit's sequential Liberty as it stands gives the registers behind a
+clock gate no clock in ``shift``, because the gate's ``CLK`` to ``GCLK`` arc carries a ``when``
+condition on ``SE`` and ``ENA``. The check, like sign-off, reads copies of those files without that
+condition, and an integrator who times ``shift`` in OpenSTA needs the same copies.
 
 Views
 -----
@@ -284,19 +228,22 @@ timing reports of runs top-07 and shard-09.
    * - LEF abstract
      - ``damodar_peg/damodar_peg.lef``
      - Signal pins, ``VDD`` and ``VSS`` as pins of their M8 and M9 straps, obstructions on M1 to M7
+       outside the PLL keep-out and its strip
    * - Liberty
-     - ``damodar_peg/damodar_peg_slow.lib``, ``damodar_peg/damodar_peg_fast.lib``
-     - Timing models of the routed top in ``func`` at SS and FF
+     - ``damodar_peg/damodar_peg_slow.lib``, ``damodar_peg/damodar_peg_typ.lib``,
+       ``damodar_peg/damodar_peg_fast.lib``
+     - Timing models of the routed top in ``func`` at SS, TT and FF
    * - SPEF
-     - ``damodar_peg/damodar_peg_slow.spef``, ``damodar_peg/damodar_peg_fast.spef``
+     - ``damodar_peg/damodar_peg_slow.spef``, ``damodar_peg/damodar_peg_typ.spef``,
+       ``damodar_peg/damodar_peg_fast.spef``
      - Parasitics of the top's nets
    * - Netlist
      - ``damodar_peg/damodar_peg.v``
      - Top with its scan chains and eight ``peg_shard`` instances, without fill, decap and tap cells
    * - SDC
-     - ``damodar_peg/damodar_peg_func.sdc``, ``damodar_peg/damodar_peg_shift.sdc``,
-       ``damodar_peg/damodar_peg_capture.sdc``
-     - The top's constraints, one file per mode
+     - ``damodar_peg/damodar_peg_MODE_CORNER.sdc`` for ``func``, ``shift`` and ``capture`` at
+       ``slow``, ``typ`` and ``fast``
+     - The top's constraints, self-contained (Port budgets)
    * - Shard GDS
      - ``peg_shard/peg_shard.gds``
      - Routed shard
@@ -315,9 +262,8 @@ timing reports of runs top-07 and shard-09.
      - ``peg_shard/peg_shard.v``
      - Routed shard with its scan chains
    * - Shard SDC
-     - ``peg_shard/peg_shard_func.sdc``, ``peg_shard/peg_shard_shift.sdc``,
-       ``peg_shard/peg_shard_capture.sdc``
-     - The shard's constraints, one file per mode, with the pin transitions
+     - ``peg_shard/peg_shard_MODE_CORNER.sdc`` for the same modes and corners
+     - The shard's constraints, self-contained, with the pin transitions
    * - Shard datasheet
      - ``peg_shard/peg_shard_datasheet.txt``
      - Outline, published latency and its conditions, port budgets, pins by edge, supply pins and IR
@@ -328,17 +274,17 @@ timing reports of runs top-07 and shard-09.
 
 The SRAM cell (``fakeram_256x128``) in both GDS files is empty, because the kit's fakeram has no
 layout. The SRAMs are present only as LEF and Liberty views, and a real SRAM layout must take the
-cell's place in the chip's GDS. The top GDS holds 176 of the kit's cells twice, identical copies
-taken from the kit's GDS and again from the shard's GDS. The copies coincide and add no geometry,
-but they make the file larger. The shard GDS has no such copies. The hand-off's GDS check counted
-both in the hand-off of runs top-04 and shard-08 (175 in top-03).
+cell's place in the chip's GDS. The top GDS defines every cell once. The shard's GDS carries its own copies of the kit's cells and
+of the via cells, so the final stage merges a copy of it in which the 176 cells that the kit's GDS
+and the top's vias also define are emptied, after checking that each is identical to the cell that
+replaces it. The hand-off's GDS check fails on a leaf cell whose shapes are all doubled.
 
-The LEF abstract's obstructions on M1 to M7 cover the whole die. The chip can route over the block
+The LEF abstract's obstructions on M1 to M7 cover the whole die except the PLL keep-out and the
+strip to the ``core_clk`` pin (PLL pin and keep-out). Elsewhere the chip can route over the block
 only on M8 and M9, between the block's straps.
 
-Both SPEF files of the top come from the kit's single RC rule set, and the slow and the fast file
-hold the same parasitics. The same holds for the shard's three files (those of run shard-07
-differed only in their date line). Corner differences come from the cells alone.
+The top's three SPEF files come from the kit's single RC rule set and hold the same parasitics,
+as do the shard's three. Corner differences come from the cells alone.
 
 The top's Liberty models are written in ``func`` only, from the top's cells, the shard's
 timing model and the SRAM's view. An arc that passes through a shard rests on that model and is an

@@ -8,6 +8,15 @@ out=build/signoff_all
 rm -rf "$out"
 mkdir -p "$out/status"
 
+# SIGNOFF_RELEASE=1 adds the release bars: each level's signoff command again with --release,
+# once its recorded run has ended, into build/release/, then the hand-off views.
+release=${SIGNOFF_RELEASE:-0}
+keys="peg_shard damodar_peg scan_sim_peg_shard scan_sim_damodar_peg reset_xsim targets flat_timing"
+if [ "$release" = 1 ]; then
+  rm -rf build/release
+  keys="$keys release_peg_shard release_damodar_peg handoff"
+fi
+
 pending_key() {
   [ -f signoff/pending ] && grep -Eq "^$1[[:space:]]" signoff/pending
 }
@@ -42,7 +51,14 @@ built() {
 # sign-off starts; no other sign-off of the shard runs meanwhile.
 step build_peg_shard make --no-print-directory views-peg_shard NUM_CORES=8 FLOW_CPUS=0-7
 built build_peg_shard
-step peg_shard taskset -c 8-11 signoff run signoff/peg_shard.toml -j 4 --record --out build/signoff/peg_shard &
+# A release run compares its figures with the ones that the recorded run has just written, so it
+# starts after that run.
+{
+  step peg_shard taskset -c 8-11 signoff run signoff/peg_shard.toml -j 4 --record --out build/signoff/peg_shard
+  if [ "$release" = 1 ]; then
+    step release_peg_shard taskset -c 8-11 signoff run signoff/peg_shard.toml -j 4 --release --out build/release/peg_shard
+  fi
+} &
 shard_signoff=$!
 step build_damodar_peg make --no-print-directory final-damodar_peg NUM_CORES=8 FLOW_CPUS=0-7 TOP_CPUS=0-7
 wait "$shard_signoff"
@@ -60,12 +76,20 @@ step scan_sim_damodar_peg make --no-print-directory scan-sim-damodar_peg SHARD_S
 step reset_xsim make --no-print-directory reset-xsim
 step targets make --no-print-directory targets-damodar_peg
 wait "$top_signoff"
+if [ "$release" = 1 ]; then
+  step release_damodar_peg taskset -c 0-7 signoff run signoff/damodar_peg.toml -j 8 --release --out build/release/damodar_peg &
+  top_release=$!
+fi
 step flat_timing make --no-print-directory flat-timing
+if [ "$release" = 1 ]; then
+  step handoff make --no-print-directory do-handoff
+  wait "$top_release"
+fi
 
 passed=0
 failed=0
 open=0
-for key in peg_shard damodar_peg scan_sim_peg_shard scan_sim_damodar_peg reset_xsim targets flat_timing; do
+for key in $keys; do
   read -r status seconds <"$out/status/$key"
   echo "---- $key"
   tail -n 8 "$out/$key.log"
