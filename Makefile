@@ -10,7 +10,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PYTHON_EXE ?= python3
 
-# Every run uses a fixed thread count on fixed cores.
+# Every run uses a fixed thread count on fixed cores. The count is part of each stage's key, since
+# the routers and repairs give other results at another count.
 export NUM_CORES ?= 4
 FLOW_CPUS ?= 8-11
 PINNED := taskset -c $(FLOW_CPUS)
@@ -64,7 +65,7 @@ SHARD_ORFS_REPORTS := $(SHARD)/orfs/reports/asap7/peg_shard/base
 
 # Each own stage reads the previous database and writes its own.
 shard_stage = $(STAGE) $(SHARD) $(1) $(SHARD)/$(1).odb \
-  "$(2) $(COMMON_TCL) flow/peg_shard/$(3).tcl $(SHARD_SDC) $(4)" "" -- \
+  "$(2) $(COMMON_TCL) flow/peg_shard/$(3).tcl $(SHARD_SDC) $(4)" "threads=$(NUM_CORES)" -- \
   env LEVEL=peg_shard LEVEL_DIR=$(SHARD) STAGE_INPUT=$(2) STAGE_OUTPUT=$(SHARD)/$(1).odb \
   $(OPENROAD) flow/peg_shard/$(3).tcl
 
@@ -135,7 +136,7 @@ final-peg_shard: route-peg_shard
 # abstract's LEF and slow model, under the same names, for the top.
 shard_view = $(STAGE) $(SHARD) views_$(1) $(SHARD)/peg_shard_$(1).lib \
   "$(SHARD)/6_final.odb flow/common/platform.tcl flow/peg_shard/views.tcl flow/common/clock_latency.tcl \
-  constraints/peg_shard_func.sdc" "" -- \
+  constraints/peg_shard_func.sdc" "threads=$(NUM_CORES)" -- \
   env LEVEL=peg_shard LEVEL_DIR=$(SHARD) STAGE_INPUT=$(SHARD)/6_final.odb VIEW_CORNER=$(1) \
   $(OPENROAD) flow/peg_shard/views.tcl
 

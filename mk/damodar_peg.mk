@@ -40,7 +40,7 @@ TOP_ORFS_REPORTS := $(TOP)/orfs/reports/asap7/damodar_peg/base
 # argument names the settings that the stage reads.
 TOP_COMMON_TCL := flow/common/platform.tcl $(TOP_FLOW)/views.tcl $(TOP_FLOW)/geometry.tcl
 top_stage = $(STAGE) $(TOP) $(1) $(TOP)/$(1).odb \
-  "$(2) $(TOP_COMMON_TCL) $(TOP_FLOW)/$(3).tcl $(SHARD_LEF) $(SHARD_LIB_SLOW)" "$(4)" -- \
+  "$(2) $(TOP_COMMON_TCL) $(TOP_FLOW)/$(3).tcl $(SHARD_LEF) $(SHARD_LIB_SLOW)" "$(4) threads=$(NUM_CORES)" -- \
   env LEVEL=damodar_peg LEVEL_DIR=$(TOP) STAGE_INPUT=$(firstword $(2)) STAGE_OUTPUT=$(TOP)/$(1).odb \
   TOP_FLOW=$(TOP_FLOW) SHARD_LEF=$(SHARD_LEF) SHARD_LIB_SLOW=$(SHARD_LIB_SLOW) \
   SHARD_LIB_FAST=$(abspath $(SHARD_LIB_FAST)) SHARD_GDS=$(abspath $(SHARD_GDS)) \
