@@ -40,14 +40,15 @@ non-zero on a miss or on a figure that it cannot compute, and each has a bad cas
        clock pin as the shard counts it, and the transition at each shard's clock pin against the
        60 ps at which the latency is published
      - ``make test-targets``: six faulty figure sets, and a session without parasitics
-   * - Test-mode hold on the routed top
+   * - Hold on the routed top
      - The top's swap stage (``make swap-damodar_peg``, part of ``make final-damodar_peg``)
      - Setup and hold at SS and FF in ``func``, ``shift`` and ``capture`` on the routed top's
-       extracted wires after its threshold-voltage swaps: the stage fails under 0 ps of setup or
-       3 ps of hold in any mode. It is a flow stage, not a sign-off check; the top's sign-off
+       extracted wires after its threshold-voltage swaps, which repair each mode in turn: the stage
+       fails under 0 ps of setup or 3 ps of hold in any mode. It is a flow stage, not a sign-off check; the top's sign-off
        judges the same paths with its own extraction
-     - ``make test-swap-damodar_peg``: the routed top without its swaps, whose reset removal at SS
-       reads 1.6 ps in ``shift`` and -0.9 ps in ``capture`` (run top-06's routed database)
+     - ``make test-swap-damodar_peg``: the routed top without its swaps, whose hold at FF reads
+       1.6 ps in ``func`` and ``capture`` (run top-08's routed database; on top-06's, the reset's
+       removal at SS read 1.6 ps in ``shift``)
    * - Floorplan rules
      - ``make check-peg_shard``, ``make check-damodar_peg``
      - Utilization, keep-out, pin sides, macro orientation, chains and routing layers
@@ -85,8 +86,10 @@ CI runs the reset simulation, the scan simulation of the stitched shard and the 
 scan simulation, the reset simulation, the targets check and the shard's floorplan and design
 checks. Two bad cases need the top's own layout, which CI does not build, and run by hand: the
 top's floorplan check (``make check-damodar_peg-bad``, on the stitched placement) and the swap
-stage (``make test-swap-damodar_peg``, on the routed top); both failed as they should on run
-top-06's databases. The checks on routed databases and flat timing run with the full sign-off
+stage (``make test-swap-damodar_peg``, on the routed top). The floorplan check's bad case failed as
+it should on run top-06's databases, and the swap stage's on run top-08's. The hand-off checks'
+bad cases (``make test-handoff``, ``make test-handoff-sdc``) also need the layouts and run by hand;
+both failed as they should on runs top-08 and shard-09. The checks on routed databases and flat timing run with the full sign-off
 (``make signoff``).
 
 Surviving mutants

@@ -605,6 +605,11 @@ on its short paths the slower threshold voltage of their footprint, which moves 
 On run top-06's routed database it swapped the last two of the reset's three buffers (BUFx6f from
 L to R, BUFx16f from SL to L) and one data buffer, and the worst hold at SS, the removal check before the swaps, went from 1.6 to 13.1 ps
 in ``shift`` and from -0.9 to 10.7 ps in ``capture`` (stage report ``5_3_swap.txt``, run top-07).
+The stage repairs ``func`` first as well, since detailed routing moves its hold too, and may also
+slow a scan flop that launches a short path, where the setup slack at its data inputs and its
+output is large. In run top-08 routing left ``func`` at 1.6 ps of hold at FF, on a return-link
+flop driving the egress arbiter through one RVT inverter. The stage gave 40 launching flops the
+RVT variant, which took ``func`` to 8.1 ps at FF with setup unchanged at +32.7 ps.
 
 The block has one functional clock domain, so a reset always acts on the whole block.
 

@@ -107,8 +107,8 @@ eco-damodar_peg: route-damodar_peg
 swap-damodar_peg: route-damodar_peg
 	@$(call top_corner_stage,5_3_swap,$(TOP)/5_2_route.odb $(TOP_FLOW)/extract.tcl,swap,)
 
-# The swap stage's check must fail on the routed top with no swaps: the reset's removal at SS in
-# shift is under the stage's 3 ps there (1.6 ps in run top-06).
+# The swap stage's check must fail on the routed top with no swaps: hold at FF in func and capture
+# is under the stage's 3 ps there (1.6 ps in run top-08; the reset's removal in shift in top-06).
 .PHONY: test-swap-damodar_peg
 test-swap-damodar_peg:
 	@mkdir -p build/top_flow/swap_bad

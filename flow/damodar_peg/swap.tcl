@@ -1,4 +1,4 @@
-# Threshold-voltage swap on the routed top, for hold and removal in the test modes.
+# Threshold-voltage swap on the routed top, for hold in every mode and removal in the test modes.
 #
 # The functional constraints declare rst_n false for hold, and every earlier stage times the
 # functional mode only, so no stage before this one sees the removal check of rst_n at the reset
@@ -11,7 +11,8 @@
 #
 # The driver runs the modes in sessions of their own (one set of constraints per session), each
 # reading the database that the previous one wrote; a trial session with the test modes as scenes
-# beside func did not finish one report_checks in 20 minutes. SWAP_REPAIR_MODES, when set, replaces
+# beside func did not finish one report_checks in 20 minutes. The functional mode is repaired first,
+# since detailed routing moves its hold as well. SWAP_REPAIR_MODES, when set, replaces
 # the list of modes that are repaired (empty: checks only, for the stage's bad case).
 
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
@@ -25,7 +26,7 @@ set setup_floor 60.0
 set check_hold 3.0
 set check_setup 0.0
 set test_modes {shift capture}
-set repair_modes [expr {[info exists ::env(SWAP_REPAIR_MODES)] ? $::env(SWAP_REPAIR_MODES) : $test_modes}]
+set repair_modes [expr {[info exists ::env(SWAP_REPAIR_MODES)] ? $::env(SWAP_REPAIR_MODES) : [concat func $test_modes]}]
 
 proc load_mode {database mode spef} {
   global liberty_files
@@ -69,6 +70,36 @@ proc slower {master} {
   return ""
 }
 
+# Combinational cells, and the scan flops, whose slower variant lengthens clock to output. A flop's
+# setup counts at its data inputs as well, which the slower variant also slows. In top-08 the
+# worst func hold at FF, 1.6 ps after routing, ran from a return-link flop through one RVT inverter
+# into the egress arbiter, so only the launching flop could be slowed.
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {![$master isSequential]} {
+    return [expr {![regexp {DFF|SDF|ICG|DHL|DLL|ASYNC} [$master getName]]}]
+  }
+  return [string match SDFH* [$master getName]]
+}
+
+proc timed_pin {iterm} {
+  if {[$iterm isOutputSignal]} { return 1 }
+  return [expr {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] in {D SI}}]
+}
+
+# the worst setup slack at the cell's timed pins in this session, or "" where none is timed
+proc cell_setup {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![timed_pin $iterm]} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+
 set sta_recovery_removal_checks_enabled 1
 
 if {[info exists ::env(SWAP_MODE)]} {
@@ -83,10 +114,10 @@ if {[info exists ::env(SWAP_MODE)]} {
     set handle [open $::env(SWAP_SLACKS) w]
     foreach inst [$block getInsts] {
       set target [slower [[$inst getMaster] getName]]
-      if {$target eq "" || [[$inst getMaster] isSequential]} continue
+      if {$target eq "" || ![swappable $inst]} continue
       set worst ""
       foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
+        if {![timed_pin $iterm]} continue
         set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {$pin eq "NULL" || $pin eq ""} { error "swap: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]" }
         set slack [get_property $pin slack_max]
@@ -96,7 +127,7 @@ if {[info exists ::env(SWAP_MODE)]} {
     }
     close $handle
   }
-  if {$mode ne "func"} {
+  if {1} {
     set handle [open $::env(SWAP_SLACKS)]
     while {[gets $handle line] >= 0} {
       set func_setup([lindex $line 0]) [lindex $line 1]
@@ -136,11 +167,11 @@ if {[info exists ::env(SWAP_MODE)]} {
           if {[dict exists $touched [$db_inst getName]]} { set skip 1; break }
           if {[$db_inst isDoNotTouch]} continue
           set master [[$db_inst getMaster] getName]
-          if {[[$db_inst getMaster] isSequential] || [regexp {DFF|SDF|ICG|DHL|DLL|ASYNC} $master]} continue
+          if {![swappable $db_inst]} continue
           set target [slower $master]
           if {$target eq "" || [$db findMaster $target] eq "NULL"} continue
-          set setup [get_property $pin slack_max]
-          if {![string is double -strict $setup]} continue
+          set setup [cell_setup $db_inst]
+          if {$setup eq ""} continue
           # and the functional mode's setup slack through the same cell, from the first session
           set name [$db_inst getName]
           if {![info exists func_setup($name)]} continue
@@ -203,7 +234,7 @@ proc session {mode input output repair {part ""}} {
 }
 
 set summary [list "Threshold-voltage swap on the routed top (hold margin $hold_margin ps at SS and FF in\
-  the test modes; setup through a swapped cell above $setup_floor ps)"]
+  [join $repair_modes {, }]; setup through a swapped cell above $setup_floor ps)"]
 set current $::env(STAGE_INPUT)
 set slacks $level_dir/5_3_swap_func_setup.txt
 file delete $slacks
