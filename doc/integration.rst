@@ -7,10 +7,10 @@ runs on one functional clock, ``core_clk`` at 800 MHz, taken from the chip's PLL
 four of these blocks to cover 8,192 symbols. The ports, words and behaviour are given in
 *Damodar-PEG interface*, and the structure, floorplan and clocking in *Damodar-PEG specification*.
 
-The block has been routed to GDS as run top-07, built on the views of shard run shard-09, in the
-closing run at commit 617776c; run top-07 is run top-06's routing with three cells given a slower
-threshold voltage by the swap stage. Release 1.0 holds run top-04 on shard-08. Both levels give
-SIGNOFF PASS in the closing run (see the README's Status). These notes describe that layout, and each measured figure names the run that gave
+The block has been routed to GDS as run top-08, built on the views of shard run shard-09 with
+the current scripts. Its sign-off gives SIGNOFF PASS, but flat timing reads an insertion delay
+over the 590 ps budget, so it is not signed off (see the README's Status). Release 1.0 holds run
+top-04 on shard-08. These notes describe that layout, and each measured figure names the run that gave
 it. The Figures section at the end collects them all, so that a later run can replace them in one
 place.
 
@@ -109,10 +109,11 @@ latency.
 
 The insertion delay from the PLL pin to the latest register or SRAM clock pin must be at most
 590 ps at SS, and the skew over all of them at most 100 ps, both measured in flat extracted timing
-over the top and its shards. In flat timing of run top-07 on shard-09 the insertion was 588.8 ps
-and the skew 59.5 ps at SS. The eight shard clock pins saw the clock 291.2 to 296.2 ps after the
-PLL pin at SS (final stage of run top-07), with a transition of 49.6 to 54.0 ps at the pins' loads
-in flat timing, against the 60 ps that the shard assumes.
+over the top and its shards. In flat timing of run top-08 on shard-09 the insertion was 597.3 ps,
+over the budget, and the skew 67.9 ps at SS. The eight shard clock pins saw the clock 291.2 to
+305.0 ps after the PLL pin at SS (final stage of run top-08), the two of row 1 latest, with a
+transition of 49.7 to 53.4 ps at the pins' loads in flat timing, against the 60 ps that the shard
+assumes. In run top-07 the pins lay at 291.2 to 296.2 ps and the insertion was 588.8 ps.
 
 Arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,14 +121,14 @@ Arrival at the port registers
 The port budgets below count from the clock arrival at one reference register of the top. That
 register is the one whose arrival, taken midway between early and late, lies nearest the mean over
 all the top's registers, and the constraints pick it in each timing session. In the sign-off of
-run top-07 the reference was ``u_egress_arbiter.entry[0][220]`` at SS and
-``u_egress_arbiter.entry[0][1711]`` at FF, and sign-off read the mean clock arrival at the
-port registers as 516.8 ps after the ``core_clk`` pin at SS and 342.8 ps at FF. All the top's
-registers, the port registers among them, were clocked 537.6 to 577.4 ps after the pin at SS
-(final stage of run top-07), and the port registers lay within 17.5 ps of their mean.
+run top-08 the reference was ``g_return[1].u_return_link.data[0][84]`` at SS and
+``u_egress_arbiter.entry[0][1634]`` at FF, and sign-off read the mean clock arrival at the
+port registers as 528.5 ps after the ``core_clk`` pin at SS and 350.6 ps at FF. All the top's
+registers, the port registers among them, were clocked 540.3 to 594.7 ps after the pin at SS
+(final stage of run top-08), and the port registers lay within 27.9 ps of their mean.
 
 The chip must balance its feed handlers, gateway and cross consumer against this arrival. For
-example, if a feed handler's launching register is clocked 517 ps after the PLL pin at SS, its quote
+example, if a feed handler's launching register is clocked 529 ps after the PLL pin at SS, its quote
 may take up to 500 ps from that edge to reach the quote pins.
 
 Published shard latency
@@ -145,7 +146,7 @@ Run shard-08 published 272.7 ps over 5,304 sinks (earliest 248.1 ps, latest 301.
 60 ps transition, which misses the specification's 240 ps. The arrival at the loads of the pin was
 11.0 ps. The seven SRAM clock pins saw the clock 257.4 to 301.6 ps after the shard pin.
 Flat timing must match the published latency within 20 ps at all eight placements. In flat timing
-of run top-07 on shard-09 the placements read 263.7 to 264.7 ps at SS against 272.7 ps, counted
+of run top-08 on shard-09 the placements read 263.7 to 264.5 ps at SS against 272.7 ps, counted
 from the shard pin on the same terms as the published figure.
 
 Port budgets
@@ -210,8 +211,9 @@ Views
 them is committed. It stops when the flat timing reports are missing, unless
 ``HANDOFF_WITHOUT_FLAT=1`` is given, and then the hand-off holds no timing across both levels. The
 hand-off of release 1.0 was built by ``make handoff`` on the databases of runs top-04 and
-shard-08. After the closing run, ``make do-handoff`` built it again on the databases and flat
-timing reports of runs top-07 and shard-09.
+shard-08. The current hand-off was built by ``make do-handoff`` on the databases, sign-off
+constraints and flat timing reports of runs top-08 and shard-09. Run top-08 misses the insertion
+budget (Figures), so these views are not those of a signed-off design.
 
 .. list-table::
    :header-rows: 1
@@ -318,23 +320,23 @@ row says otherwise.
      - (268.222, 0) to (308.222, 30.000) um
      - top-03, routed database (same scripts in top-04)
    * - Insertion, PLL pin to the latest sink
-     - 588.8 ps at SS (limit 590 ps), 433.5 ps at FF
-     - top-07 with shard-09, flat
+     - 597.3 ps at SS (limit 590 ps, missed), 441.6 ps at FF
+     - top-08 with shard-09, flat
    * - Skew over all registers and SRAM clock pins
-     - 59.5 ps at SS (limit 100 ps), 82.2 ps at FF
-     - top-07 with shard-09, flat
+     - 67.9 ps at SS (limit 100 ps), 88.1 ps at FF
+     - top-08 with shard-09, flat
    * - PLL pin to the shard clock pins
-     - 291.2 to 296.2 ps at SS
-     - top-07, final stage
+     - 291.2 to 305.0 ps at SS (spread 13.8 ps against 10 ps, missed)
+     - top-08, final stage
    * - Clock transition at the shard pins
-     - 49.6 to 54.0 ps at SS (60 ps assumed by the shard)
-     - top-07 with shard-09, flat
+     - 49.7 to 53.4 ps at SS (60 ps assumed by the shard)
+     - top-08 with shard-09, flat
    * - Top registers
-     - 537.6 to 577.4 ps after the PLL pin at SS
-     - top-07, final stage
+     - 540.3 to 594.7 ps after the PLL pin at SS
+     - top-08, final stage
    * - Mean arrival at the port registers
-     - 516.8 ps at SS, 342.8 ps at FF
-     - top-07, sign-off
+     - 528.5 ps at SS, 350.6 ps at FF
+     - top-08, sign-off
    * - Published shard latency
      - 272.7 ps at a 60 ps pin transition (248.1 to 301.6 ps), limit 240 ps
      - shard-08
@@ -342,40 +344,40 @@ row says otherwise.
      - 257.4 to 301.6 ps after the shard pin
      - shard-08
    * - Placement latencies
-     - 263.7 to 264.7 ps at SS against 272.7 ps (limit 20 ps)
-     - top-07 with shard-09, flat
+     - 263.7 to 264.5 ps at SS against 272.7 ps (limit 20 ps)
+     - top-08 with shard-09, flat
    * - Flat setup, ``func``
-     - +21.2 ps at SS (inside shard 3)
-     - top-07 with shard-09, flat
+     - +20.4 ps at SS (``scan_in[235]`` into shard 7)
+     - top-08 with shard-09, flat
    * - Flat setup, ``shift`` and ``capture``
-     - +1,263.0 ps at SS
-     - top-07 with shard-09, flat
+     - +1,321.1 ps at SS
+     - top-08 with shard-09, flat
    * - Flat hold
-     - +5.3 ps at FF (``g_return[7]`` into the egress arbiter); removal of ``rst_n`` at SS +9.5 ps in
-       ``capture``, +14.4 ps in ``shift``
-     - top-07 with shard-09, flat
+     - +7.2 ps at FF (inside shard 0); removal of ``rst_n`` at SS +8.4 ps in ``capture``, +11.2 ps
+       in ``shift``
+     - top-08 with shard-09, flat
    * - Hold across the shard boundaries
-     - at least 34.4 ps at FF (into shard 2; limit 15 ps)
-     - top-07 with shard-09, flat
+     - at least 37.6 ps at FF (out of shard 3; limit 15 ps)
+     - top-08 with shard-09, flat
    * - Top setup and hold on the shard's model
-     - +57.5 ps and +5.3 ps (estimates); removal of ``rst_n`` at SS in ``shift`` and ``capture``
-       +11.0 ps
-     - top-07, sign-off
+     - +34.3 ps and +8.1 ps (estimates); removal of ``rst_n`` at SS in ``shift`` and ``capture``
+       +17.1 ps
+     - top-08, sign-off
    * - Shard setup and hold
      - +21.1 ps and +7.2 ps (SRAM paths are estimates)
      - shard-09, sign-off
    * - Slew over 320 ps
      - none in the top or the shard
-     - top-07 and shard-09, sign-off
+     - top-08 and shard-09, sign-off
    * - Clock slew over 60 ps at TT
-     - none in the top (37.7 ps) or the shard (44.7 ps)
-     - top-07 and shard-09, sign-off
+     - none in the top (41.7 ps) or the shard (44.7 ps)
+     - top-08 and shard-09, sign-off
    * - Static IR drop in the shard
      - 0.426% on ``VDD``, 0.367% on ``VSS`` (limit 0.5%, estimate)
      - shard-08, sign-off
    * - Static IR drop in the top
-     - 1.358% on ``VDD``, 1.058% on ``VSS`` (limit 2.5%, estimate)
-     - top-07, sign-off
+     - 1.358% (limit 2.5%, estimate)
+     - top-08, sign-off
    * - Power in the testbench's sustained workload at TT
      - 27.3 mW per shard, 231.3 mW for the block (estimates)
      - shard-08 and top-04, sign-off
@@ -386,5 +388,5 @@ row says otherwise.
      - 48 of at most 224 flops in the top, 24 of at most 221 in each shard
      - top-04 and shard-08, stitching stages
    * - Doubled kit cells in the top GDS
-     - 176
-     - top-04, hand-off GDS
+     - 0 (176 before the merge was changed)
+     - top-08, hand-off GDS

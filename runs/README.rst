@@ -183,6 +183,14 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
      - 0
      - 0
      - 310,330
+   * - :doc:`top-08`
+     - routed, SIGNOFF PASS; flat insertion missed
+     - +34.3 (flat +20.4)
+     - 0 (flat 0)
+     - +8.1 (flat +7.2; reset removal +17.1 at SS)
+     - 0
+     - 0
+     - 310,330
 
 Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build. Run
 :doc:`eco-02` holds the three tries of the top's ECO stage on top-04's routed database, none of
@@ -191,6 +199,5 @@ which could be routed, so the release's top is top-04.
 .. image:: damodar_peg_routed.png
    :width: 300
 
-The picture shows the routed top of run top-07, made by the final stage of
-``make final-damodar_peg`` at commit 617776c (top-07 routes as top-06, with three cells of
-another threshold voltage, which the picture does not show).
+The picture shows the routed top of run top-08, made from its final database with
+``flow/common/picture.tcl``.

@@ -4,7 +4,7 @@ Damodar-PEG is the peg repricer of a dark-pool matching chip, which forms the na
 
 ![Routed layout of Damodar-PEG](runs/damodar_peg_routed.png)
 
-The picture shows the routed top of run top-07 (release 1.0 had top-04), with the eight shards as blocks, made by the final stage of `make final-damodar_peg` at commit 617776c.
+The picture shows the routed top of run top-08 (release 1.0 had top-04), with the eight shards as blocks, made from the final database of that run (runs/top-08.rst).
 
 The folder doc/ holds the specification, the interface, the design review, the integration notes and the project's own checks. The folder runs/ holds the run records.
 
@@ -24,9 +24,9 @@ Every figure below comes from the closing run, `make signoff` at commit 617776c 
 | Quote at pin to cross at pin, no contention (`quote_to_cross_cycles`) | at most 19 cycles | 18 cycles (bench, in both sign-offs) |
 | Same-symbol event spacing (`same_symbol_spacing_cycles`) | at most 4 cycles | 2 cycles (bench) |
 | Sustained throughput (`events_per_kcycle`) | at least 3,990 events per 1,000 cycles | 3,994 (bench) |
-| Insertion delay from the PLL pin | at most 590 ps | 588.8 ps at SS, flat (433.5 ps at FF) |
+| Insertion delay from the PLL pin | at most 590 ps | 588.8 ps at SS, flat (433.5 ps at FF); top-08: 597.3 ps, missed |
 | Skew over all core_clk flops and SRAM clock pins | 100 ps | 59.5 ps at SS and 82.2 ps at FF, flat |
-| Shard clock pins from the PLL pin | at most 320 ps, within 10 ps | 291.2 to 296.2 ps, spread 5.0 ps (top-07, final stage) |
+| Shard clock pins from the PLL pin | at most 320 ps, within 10 ps | 291.2 to 296.2 ps, spread 5.0 ps (top-07, final stage); top-08: 291.2 to 305.0 ps, spread 13.8 ps, missed |
 | Published shard latency | about 220 ps, at most 240 ps | 272.7 ps at the 60 ps pin transition: missed (shard-09) |
 | Flat latency of each placement against the published one | within 20 ps | 263.7 to 264.7 ps against 272.7 ps at SS, flat |
 | Hold at every shard boundary | 15 ps at FF, flat | at least 34.4 ps at FF (into shard 2), flat |
@@ -79,20 +79,25 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 
 ## Status
 
-The closing run, `make signoff` at commit 617776c in the project's checkout with its build folder, gives `7 passed, 0 open, 0 failed`:
+Release 1.1 is not made yet. The design is not signed off: the top that the current scripts build misses the insertion budget.
 
-- The shard (run shard-09, its layout kept because no input of its stages had changed): SIGNOFF PASS, 28 passed; setup +21.1 ps at SS, hold +7.2 ps at FF.
-- The top (run top-07: top-06's routing, then the new swap stage and the final stage): SIGNOFF PASS, 29 passed; setup +57.5 ps at SS, hold +5.3 ps at FF, removal of `rst_n` at the reset synchronizer +11.0 ps at SS in `shift` and `capture` (top-06: -0.6 ps).
-- The project's checks: scan shift simulation of both levels (240 of 240 chains), the reset simulation, the targets check and flat timing pass; flat timing reads insertion 588.8 ps against 590 ps, func setup +21.2 ps, and the reset removal +9.5 ps at SS in `capture` (runs/top-07-flat-timing.txt).
+A clean rebuild of commit 52633c3 gave another top than run top-07, whose stages up to detailed routing had been kept from earlier runs. The cause was our scan reordering in the clock-tree stage, which removed orphaned chain buffers in an order that followed memory addresses, so each run numbered the later cells differently and global routing broke ties another way (runs/top-08.rst). The order is now fixed and two runs of that stage are byte-identical at both levels; each flow stage's key also holds the thread count. Every figure in the table above comes from run top-07, which the current scripts no longer give, except where a row names top-08.
 
-Run top-06 failed one check: the removal of `rst_n` at the synchronizer in the test modes, -0.6 ps at SS. The functional SDC declares `rst_n` false for hold and every repair of the flow times `func` alone, so no stage saw it. The top's swap stage (`make swap-damodar_peg`, between detailed routing and the final stage) now times `shift` and `capture` on the routed, extracted top and gives cells on their short paths the slower threshold voltage of their footprint, where the setup slack through them is large in the mode and in `func`; no pin or wire moves. It swapped two of the reset's three buffers and one data buffer, and fails if any mode ends under 0 ps of setup or 3 ps of hold (runs/top-07.rst). The pre-route repairs still time `func` alone.
+Run top-08 is the top rebuilt from its floorplan with the current scripts on shard-09's views (commit 2204271 and the swap stage's change). It keeps the PLL output strip free of rows and M1 to M7 routing, and its GDS defines each cell once.
+
+- `signoff` on the top: SIGNOFF PASS, 29 passed; setup +34.3 ps at SS, hold +8.1 ps at FF, removal of `rst_n` +17.1 ps at SS in `shift` and `capture`, clock slew 41.7 ps at TT, port register skew 27.9 ps, 231.4 mW, IR drop 1.358%, DRC 0.
+- Flat timing with shard-09 fails on insertion: 597.3 ps at SS against 590 ps. Row 1's shard pins arrive at 300.5 and 304.0 ps, 9 ps later than in top-07, through a slower wire from the row's split buffer to its pin buffers, so the shard pins spread 13.8 ps against 10 ps (final stage). Flat setup is +20.4 ps at SS (runs/top-08-flat-timing.txt).
+- The scan shift simulation (240 of 240 chains), the targets check and the swap stage's new bad case pass. Routing had left `func` at 1.6 ps of hold at FF, which the swap stage now repairs too (8.1 ps), by slowing 40 launching scan flops.
+- The shard was not rebuilt through routing in this run. With the fixed reordering its stages give other bytes than shard-09's, with the same stage reports through global routing.
+
+The hand-off (`make do-handoff`, built for runs top-08 and shard-09) now holds a self-contained SDC for each level, mode and corner, which `make check-handoff-sdc` reads in plain OpenSTA and holds to the sign-off run's budgets (18 of 18 pass), a LEF whose M1 to M7 obstructions leave the PLL keep-out and its strip open, and a GDS in which no cell is doubled (*Damodar-PEG integration notes*, Port budgets, PLL pin and keep-out, Views). `make release` runs `make signoff` with `signoff run --release` at each level after its recorded run and then the hand-off. It was not run: with the insertion miss open, no release run from a clean checkout was started, and `signoff run --release` ran only on shard-09's databases (SIGNOFF PASS, 29 passed).
 
 Open, each with its best figure:
 
-- Insertion passes by 1.2 ps (588.8 ps against 590 ps), short of the integration notes' 580 ps budget; the shards' published latency, 272.7 ps, stays over the specification's 240 ps.
+- Insertion 597.3 ps against 590 ps (top-08, flat); top-07 met it by 1.2 ps and a clean rebuild of 52633c3 by 0.7 ps, so the tree as built has no margin against routing differences. The shards' published latency, 272.7 ps, stays over the specification's 240 ps.
 - The ECO stage on the routed top (`make eco-damodar_peg`, outside the build chain) still cannot reroute only the nets it touched: three tries on top-04 (run eco-02) stopped in the router's incremental mode on kept wires at untouched pins, or ran out of memory in a full reroute. The swap stage is the routed top's scripted ECO, since it needs no routing. The row `eco-damodar_peg` in signoff/pending records it.
 - The shard's timing model gives each input scalar setup and hold constraints, blind to the slew at the pin (runs/top-06.rst); the top's repair keeps its buffers on the chain-end wires for that reason.
 
-Release 1.0 (tag `v1.0`, commit 9be2266, runs shard-08 and top-04) is not signed off at the top. `make handoff` builds the views of the current databases into build/handoff/ (see *Damodar-PEG integration notes*, Views); `make do-handoff` built them for runs top-07 and shard-09 after the closing run. `signoff run --release` was not run.
+Release 1.0 (tag `v1.0`, commit 9be2266, runs shard-08 and top-04) is not signed off at the top.
 
 `signoff` is used as installed, and no item is open because of the command itself.
