@@ -185,9 +185,9 @@ foreach file [lsort [concat [glob -directory $top *.sdc] [glob -directory $shard
   dict set runs $run 1
 }
 lappend lines {*}[paragraph "SDC. Each level has one file per mode (func, shift, capture) and corner (slow, typ,
-  fast). Every port delay is a number measured on this layout at that corner: the port budget plus the
-  late or early clock arrival at the reference register named in the file's comments, the register nearest
-  the mean clock arrival. Nothing is sourced. make check-handoff-sdc read each file in a plain OpenSTA
+  fast). Every port delay is a number measured on this layout at that corner from the late or early clock
+  arrival at the reference register named in the file's comments, the register nearest the mean clock
+  arrival: an input's budget plus that arrival, an output's budget minus it. Nothing is sourced. make check-handoff-sdc read each file in a plain OpenSTA
   session on these netlists, views and SPEF and held every port's budget to the one that the sign-off run
   used. Runs: [join [dict keys $runs] {; }]. Note that with the kit's sequential Liberty as it stands,
   OpenSTA gives the registers behind a clock gate no clock in shift mode, since the gate's CLK to GCLK arc
@@ -202,7 +202,7 @@ lappend lines {*}[paragraph "SPEF. ASAP7 has a single RC rule set, so the SPEF f
 if {[file isfile $flat_summary]} {
   set failing [regexp -all -line {\mFAIL$} [read_file $flat_summary]]
   lappend lines {*}[paragraph "Flat timing. flat_timing/ holds the flat timing reports of both levels from make
-    flat-timing, with flat_timing.txt as their summary, in which $failing rows fail."]
+    flat-timing, with flat_timing.txt as their summary, in which [expr {$failing == 1 ? "1 row fails" : "$failing rows fail"}]."]
 } else {
   lappend lines {*}[paragraph "Flat timing. The flat timing reports are missing. This hand-off was built
     without them (HANDOFF_WITHOUT_FLAT=1), so it holds no timing across both levels."]
