@@ -136,7 +136,11 @@ difference lies in the wire from ``clock_split_pins_1_buffer`` to the pin buffer
     top-07  clock_split_pins_1_buffer/Y  244.01   clock_pin_2_buffer/Y  292.56 (48.55)   u_shard_2/core_clk  296.19
     top-08  clock_split_pins_1_buffer/Y  246.52   clock_pin_2_buffer/Y  300.22 (53.70)   u_shard_2/core_clk  305.01
 
-In top-07 that row was already the latest by 5 ps. Since a shard's latest register lies about
+The routed net of ``clock_split_pins_1`` (the buffer and the two pin buffers) has 49 vias and
+44 M5 segments in top-08 against 33 and 27 in top-07 (29 M6 segments against 19): the router laid
+it with more jogs on M5, whose resistance is 40% over M6's, through the crowded spine. Row 0's
+net is nearly the same in both runs (39 and 37 vias). In top-07 that row was already the latest
+by 5 ps. Since a shard's latest register lies about
 293 ps after its pin, the latest shard pin sets the insertion delay, and top-07's 588.8 ps left
 1.2 ps of the 590 ps. The same scripts, with routes that differ only by tie-breaks, move that
 row by up to 9 ps, so the tree as built has no margin against its own routing. The spread of
@@ -175,6 +179,6 @@ What was not done
 The shard was not rebuilt through routing: its run with the fixed reordering was stopped in
 detailed routing, once when the two routers together neared the machine's memory and again to
 leave room for the top's sign-off. Its stages through global routing gave the same stage reports
-as shard-09. No release run was made, and the insertion miss is open. A tree whose row drivers are
-set from the extracted shard-pin arrivals, or a margin against the router's choices on the split
-to pin-buffer wires, is the next step.
+as shard-09. No release run was made, and the insertion miss is open. Holding the trunk, arm and split
+nets to M6 and M7 over their length (their pin buffers' M1 pins aside), or a tree with enough
+margin against the router's choices on those wires, is the next step.
