@@ -41,6 +41,7 @@ help:
 	@echo "make test-handoff-sdc      that check on bad SDCs, which must fail"
 	@echo "make signoff               both levels rebuilt, signoff on each, the project's checks"
 	@echo "make release               the same with signoff --release at each level, then the hand-off"
+	@echo "make clock-report          each level's clock stages at SS and the tree's cells and power, after make signoff"
 
 # ------------------------------------------------------------------------------
 # peg_shard
@@ -258,6 +259,7 @@ endif
 include mk/checks.mk
 include mk/targets.mk
 include mk/handoff.mk
+include mk/clock_report.mk
 include mk/handoff_sdc.mk
 
 .PHONY: synth floorplan place

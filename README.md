@@ -51,6 +51,7 @@ Every figure below comes from the closing run, `make signoff` at commit 617776c 
 | `make signoff` | Both levels rebuilt, `signoff` on the shard and then the top, and the project's own checks (Project checks); takes hours, not in CI |
 | `make release` | `make signoff` with `signoff run --release` at each level after its recorded run, then the hand-off views with that run's flat timing |
 | `make check-handoff-sdc` | Each hand-off SDC read in plain OpenSTA on the hand-off netlist, Liberty and SPEF, and held to the sign-off run's port budgets (part of the hand-off) |
+| `make clock-report` | After `make signoff`: each level's clock tree stage by stage at SS on the sign-off parasitics (cell, fanout, wire length by layer, cell and wire delay, transition, and the paths to the latest and earliest sinks), and the tree's buffers, gates, balancing cells and dummy loads with their power in the sign-off power run, in build/clock_report/ |
 | `make model` | The Murphi models of the spine link and the shard's read-update loop (not in CI) |
 
 Stages are kept by the content of their inputs, so a rerun starts from the first stage whose inputs changed. Each level runs on fixed cores with a fixed thread count.
