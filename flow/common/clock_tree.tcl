@@ -40,6 +40,47 @@ proc tree_groups {items size {span 0}} {
                  [tree_groups [lrange $sorted $left end] $size $span]]
 }
 
+# The same split, made first by region: the channels between the SRAMs of a row of macros, and
+# the rest of the core. A group that spans two channels has a net over the SRAM between them, and
+# the global router took such a net round the macro: 28 ps from a cluster to a branch one channel
+# over (run clock-01), where nets inside one channel took 5 to 10 ps.
+proc tree_groups_by_region {items size {span 0}} {
+  set regions {}
+  foreach item $items {
+    dict lappend regions [tree_region [tree_location $item]] $item
+  }
+  set groups {}
+  foreach region [lsort [dict keys $regions]] {
+    lappend groups {*}[tree_groups [dict get $regions $region] $size $span]
+  }
+  return $groups
+}
+
+# "core", or "channel N" for a point between the macros' bottom and top edges, where N counts the
+# macros whose right edge lies west of the point.
+proc tree_region {location} {
+  global block
+  if {![info exists ::tree_macro_boxes]} {
+    set ::tree_macro_boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::tree_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $::tree_macro_boxes]} { return core }
+  lassign $location x y
+  set bottom [tcl::mathfunc::min {*}[lmap box $::tree_macro_boxes {lindex $box 1}]]
+  set top [tcl::mathfunc::max {*}[lmap box $::tree_macro_boxes {lindex $box 3}]]
+  if {$y < $bottom || $y > $top} { return core }
+  set west 0
+  foreach box $::tree_macro_boxes {
+    if {[lindex $box 2] <= $x} { incr west }
+  }
+  return [format "channel %02d" $west]
+}
+
 proc tree_centroid {items} {
   set sx 0
   set sy 0

@@ -2,6 +2,11 @@
 source $::env(PROJECT_ROOT)/flow/common/open.tcl
 source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
 
+# Every cell of the tree is SLVT. In the trials of run clock-01 on shard-09's placement, the same
+# tree in LVT read a mean latency of 254.3 ps on the global routes and in SLVT 217.1 ps; the
+# top's tree was SLVT already.
+set clock_vt SL
+
 # The clock routes on M5 and M6, whose resistance is far below the platform's clock estimate.
 set_wire_rc -clock -layer M5
 
@@ -28,8 +33,9 @@ puts "cts: [llength $gates] clock gates, [llength $free] free registers, [llengt
 # free registers pass the same number of cells. The gates are upsized to drive a whole leaf.
 # On the placed shard, leaves of 28 registers within 40 um gave a mean of 266 ps and arrivals
 # from 244 to 302 ps, since an ICGx4 takes 32 ps with 8 registers and 55 ps with 28; leaves of
-# 16 within 30 um gave 252 ps and 229 to 272 ps.
-set leaf_gate ICGx4_ASAP7_75t_L
+# 16 within 30 um gave 252 ps and 229 to 272 ps. Leaves, branches and clusters are grouped within
+# one channel between SRAMs or within the rest of the core (tree_groups_by_region).
+set leaf_gate ICGx4_ASAP7_75t_$::clock_vt
 set leaves {}
 set copies 0
 foreach gate $gates {
@@ -38,7 +44,7 @@ foreach gate $gates {
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  set groups [tree_groups $sinks 16 30]
+  set groups [tree_groups_by_region $sinks 16 30]
   foreach group [lrange $groups 1 end] {
     lappend leaves [tree_gate_copy $gate $leaf_gate $group ctsg_leaf]
     incr copies
@@ -48,42 +54,52 @@ foreach gate $gates {
   [$gate findITerm CLK] disconnect
   lappend leaves $gate
 }
-foreach group [tree_groups $free 16 30] {
-  lappend leaves [tree_buffer BUFx8_ASAP7_75t_L $group ctsf_leaf]
+foreach group [tree_groups_by_region $free 16 30] {
+  lappend leaves [tree_buffer BUFx8_ASAP7_75t_$::clock_vt $group ctsf_leaf]
 }
 
-# SRAM clock pins: a leaf beside each pin, so that the macro's large clock input sees a short
-# wire.
+# SRAM clock pins: a leaf beside each pin, so that the macro's large clock input (25 fF) sees a
+# short wire. A BUFx8 took 42 to 52 ps there and clocked the SRAMs last (shard-09); a BUFx16f takes
+# about 28 ps.
 foreach pin $srams {
-  lappend leaves [tree_buffer BUFx8_ASAP7_75t_L [list $pin] ctsm_leaf]
+  lappend leaves [tree_buffer BUFx16f_ASAP7_75t_$::clock_vt [list $pin] ctsm_leaf]
 }
 
-# Branches of up to 12 leaves within 60 um, four quadrant buffers over the branches, and the
-# root at their centroid. With the root driving every branch directly, its wires to the far
-# branches cost up to 120 ps.
+# Branches of up to 12 leaves within 60 um, clusters of up to 4 branches within 70 um, four
+# quadrant buffers over the clusters, and the root at their centroid. In shard-09 each quadrant
+# drove 13 or 14 branches over up to 351 um of wire on M4 to M6, 41 ps of wire delay on average
+# and 84.5 ps at most (extracted), and the leaves' arrivals spread so far that balancing added
+# 1,261 delay buffers. With the clusters each quadrant drives 4 or 5 of them. In the trials of
+# run clock-01 (this stage's output on shard-09's placement, global routes) the quadrants' wires
+# took 17 ps on average and 25 ps at most, and the sinks lay 201 to 238 ps after the pin, where
+# shard-09's tree read 277 to 342 ps.
 set branches {}
-foreach group [tree_groups $leaves 12 60] {
-  lappend branches [tree_buffer BUFx16f_ASAP7_75t_L $group cts_branch]
+foreach group [tree_groups_by_region $leaves 12 60] {
+  lappend branches [tree_buffer BUFx16f_ASAP7_75t_$::clock_vt $group cts_branch]
+}
+set clusters {}
+foreach group [tree_groups_by_region $branches 4 70] {
+  lappend clusters [tree_buffer BUFx16f_ASAP7_75t_$::clock_vt $group cts_cluster]
 }
 set quadrants {}
-foreach group [tree_groups $branches [expr {([llength $branches] + 3) / 4}]] {
-  lappend quadrants [tree_buffer BUFx24_ASAP7_75t_L $group cts_quadrant]
+foreach group [tree_groups $clusters [expr {([llength $clusters] + 3) / 4}]] {
+  lappend quadrants [tree_buffer BUFx24_ASAP7_75t_$::clock_vt $group cts_quadrant]
 }
-set root [tree_buffer BUFx24_ASAP7_75t_L $quadrants cts_root]
+set root [tree_buffer BUFx24_ASAP7_75t_$::clock_vt $quadrants cts_root]
 tree_connect_input $root $clock_net
 set left [llength [$clock_net getITerms]]
 if {$left != 1} {
   puts "cts: error: core_clk still drives [expr {$left - 1}] pins besides the root"
   exit 1
 }
-puts "cts: [llength $leaves] leaves ($copies clock gate copies), [llength $branches] branches, $clock_tree_count cells added"
+puts "cts: [llength $leaves] leaves ($copies clock gate copies), [llength $branches] branches, [llength $clusters] clusters, $clock_tree_count cells added"
 
 # The root, quadrant and branch buffers keep 5 um from the SRAMs, where the rows and their rails
 # end. The branches only leave the band of the SRAM that they stand nearest to, since those in
 # the channels serve leaves there; the root and the quadrants leave the channels altogether (the
 # channels' short rails gave them 3.3 to 5.4 mV of drop in shard-06, against 1.6 mV below the
 # SRAMs).
-foreach inst $branches {
+foreach inst [concat $branches $clusters] {
   tree_clear_macros $inst 5.0
 }
 foreach inst [concat $quadrants [list $root]] {
@@ -101,7 +117,7 @@ foreach net [concat [list $clock_net] [lmap inst [concat [list $root] $quadrants
 
 # Clock cells draw current on every edge: a site of space on either side spreads it over the
 # rails.
-set clock_cells [concat $leaves $branches $quadrants [list $root]]
+set clock_cells [concat $leaves $branches $clusters $quadrants [list $root]]
 set_placement_padding -instances [lmap inst $clock_cells {$inst getName}] -left 1 -right 1
 detailed_placement
 check_placement
@@ -114,8 +130,12 @@ estimate_parasitics -placement
 
 source $::env(PROJECT_ROOT)/flow/common/clock_latency.tcl
 
-# Leaves whose registers are clocked early get delay buffers ahead of them, about 20 ps each,
-# so that every leaf's mean lies within 20 ps of the latest leaves.
+# Leaves whose registers are clocked early get delay buffers (BUFx2, about 20 ps each) ahead of
+# them, up to 10 ps over the median leaf. Up to shard-09 they were BUFx4, which took 27 to 29 ps
+# where 20 were counted, and led up to 15 ps under the 95th percentile: 1,261 of them, and a mean
+# latency that the slowest leaves set. In the trials of run clock-01 (LVT tree, global routes) the
+# median rule with BUFx2 left 259 buffers and a mean of 254.3 ps, where the old rule left 449 and
+# 264.2 ps; the latest sink stayed at 298 ps.
 sta::worst_slack_cmd max
 set leaf_means {}
 foreach inst $leaves {
@@ -137,14 +157,14 @@ set means [lsort -real [lmap entry $leaf_means {lindex $entry 1}]]
 puts [format "cts: leaf means before balancing: least %.1f, median %.1f, 95th percentile %.1f, most %.1f ps" \
   [lindex $means 0] [lindex $means [expr {[llength $means] / 2}]] \
   [lindex $means [expr {int(0.95 * [llength $means])}]] [lindex $means end]]
-set target [expr {[lindex $means [expr {int(0.95 * [llength $means])}]] - 15.0}]
+set target [expr {[lindex $means [expr {[llength $means] / 2}]] + 10.0}]
 set added 0
 foreach entry $leaf_means {
   lassign $entry leaf mean
   set steps [expr {int(($target - $mean) / 20.0 + 0.5)}]
   for {set step 0} {$step < $steps} {incr step} {
     set input [[tree_input $leaf] getNet]
-    set delay [tree_buffer BUFx4_ASAP7_75t_L [list $leaf] ctsd_delay [tree_location $leaf]]
+    set delay [tree_buffer BUFx2_ASAP7_75t_$::clock_vt [list $leaf] ctsd_delay [tree_location $leaf]]
     tree_connect_input $delay $input
     set_placement_padding -instances [$delay getName] -left 1 -right 1
     incr added

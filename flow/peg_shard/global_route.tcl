@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 # Margins absorb the step from estimated to extracted parasitics, which cost 9 ps of setup
 # and two slew limits by 1 ps in the first routed run, and four by up to 9 ps in shard-05.
 repair_design -slew_margin 15 -cap_margin 5
-repair_timing -setup -setup_margin 15 -skip_pin_swap -max_passes 30
+repair_timing -setup -setup_margin 25 -skip_pin_swap -max_passes 30
 repair_hold core_clk 10
 pad_macro_inputs 18
 buffer_bare_inputs
