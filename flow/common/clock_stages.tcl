@@ -103,6 +103,8 @@ proc stage_kind {name master} {
     if {[string match $pattern $name]} { return $kind }
   }
   if {[string match ICG* $master]} { return "gate leaf" }
+  # a cell that synthesis named, such as the top's clock selection
+  if {[regexp {^_[0-9]+_$} $name]} { return "logic" }
   # the top's own cells carry their role in their names
   regsub -all {\[[0-9]+\]|_[0-9]+} $name "" kind
   return $kind
