@@ -194,7 +194,9 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
 
 Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build. Run
 :doc:`eco-02` holds the three tries of the top's ECO stage on top-04's routed database, none of
-which could be routed, so the release's top is top-04.
+which could be routed, so the release's top is top-04. Run :doc:`clock-01` reads where the clock
+latency goes in shard-09 and top-08, and tries shard trees on shard-09's placement up to global
+routing; it routes nothing.
 
 .. image:: damodar_peg_routed.png
    :width: 300
