@@ -1,6 +1,7 @@
 # Where a level's clock latency goes: every cell of the tree from the core_clk port to the
 # registers, SRAM clock pins and shard clock pins, with its cell, fanout, routed wire length by
-# layer, cell delay, wire delay and output transition at SS on the extracted parasitics.
+# layer, cell delay, wire delay and output transition at SS on the extracted parasitics, and the
+# paths to the latest and the earliest sink and to each hardened block's clock pin.
 #
 # Reads: CLOCK_STAGES_DB (a routed database), CLOCK_STAGES_SPEF (its SS parasitics),
 # CLOCK_STAGES_SDC (its functional constraints), CLOCK_STAGES_LIBS (further Liberty at SS, such as
@@ -223,6 +224,7 @@ puts $out "dummy load cells on the tree's nets: [dict size $dummy_loads] ([join 
 # the paths to the latest and the earliest sink, cell by cell
 set latest ""
 set earliest ""
+set block_sinks {}
 dict for {name stage} $stages {
   set inst [$block findInst $name]
   foreach load [[[output_of $inst] getNet] getITerms] {
@@ -231,11 +233,19 @@ dict for {name stage} $stages {
     if {![is_sink $load_master]} continue
     set pin [pin_name $load]
     set arrival [late_arrival $pin]
+    if {[$load_master isBlock] && ![string match fakeram* [$load_master getName]]} {
+      lappend block_sinks [list $pin $arrival $name]
+    }
     if {$latest eq "" || $arrival > [lindex $latest 1]} { set latest [list $pin $arrival $name] }
     if {$earliest eq "" || $arrival < [lindex $earliest 1]} { set earliest [list $pin $arrival $name] }
   }
 }
-foreach {title sink} [list "latest sink" $latest "earliest sink" $earliest] {
+# each hardened block's clock pin, as at the top: the sink's own path
+set paths [list "latest sink" $latest "earliest sink" $earliest]
+foreach sink [lsort -index 0 $block_sinks] {
+  lappend paths "block clock pin" $sink
+}
+foreach {title sink} $paths {
   lassign $sink pin arrival name
   puts $out ""
   puts $out [format "Path to the %s %s, %.1f ps" $title $pin $arrival]
