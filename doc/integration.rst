@@ -7,11 +7,11 @@ runs on one functional clock, ``core_clk`` at 800 MHz, taken from the chip's PLL
 four of these blocks to cover 8,192 symbols. The ports, words and behaviour are given in
 *Damodar-PEG interface*, and the structure, floorplan and clocking in *Damodar-PEG specification*.
 
-The block has been routed to GDS as run top-08, built on the views of shard run shard-09 with
-the current scripts. Its sign-off gives SIGNOFF PASS, but flat timing reads an insertion delay
-over the 590 ps budget, so it is not signed off (see the README's Status). Release 1.0 holds run
-top-04 on shard-08. These notes describe that layout, and each measured figure names the run that gave
-it. The Figures section at the end collects them all, so that a later run can replace them in one
+The block is released as release 1.1: run top-09, built on the views of shard run shard-10, both
+rebuilt from a clean checkout by one release run. Both levels' sign-off and release bars give
+SIGNOFF PASS, and flat timing over both levels passes (see the README's Status). Release 1.0 held
+run top-04 on shard-08 and is superseded. These notes describe release 1.1's layout, and each
+measured figure names the run that gave it. The Figures section at the end collects them all, so that a later run can replace them in one
 place.
 
 Outline and pins
@@ -23,8 +23,8 @@ x = 258.222 um. The top's own cells stand only in the spine and in a 40 um band 
 edge. Signals use M1 to M7, and M8 and M9 carry the power mesh.
 
 All 1,073 signal pins are on M5, on the north or the south edge. The east and west
-edges have no pins. We read the table below from the routed database of run top-03 with a short
-OpenROAD query that takes each pin's nearest die edge. Positions are the pin centres along the edge,
+edges have no pins. We read the table below from the routed database of run top-09 with
+``scripts/pin_table.tcl``, an OpenROAD query that takes each pin's nearest die edge. Positions are the pin centres along the edge,
 measured from the west side of the die.
 
 .. list-table::
@@ -109,26 +109,28 @@ latency.
 
 The insertion delay from the PLL pin to the latest register or SRAM clock pin must be at most
 590 ps at SS, and the skew over all of them at most 100 ps, both measured in flat extracted timing
-over the top and its shards. In flat timing of run top-08 on shard-09 the insertion was 597.3 ps,
-over the budget, and the skew 67.9 ps at SS. The eight shard clock pins saw the clock 291.2 to
-305.0 ps after the PLL pin at SS (final stage of run top-08), the two of row 1 latest, with a
-transition of 49.7 to 53.4 ps at the pins' loads in flat timing, against the 60 ps that the shard
-assumes. In run top-07 the pins lay at 291.2 to 296.2 ps and the insertion was 588.8 ps.
+over the top and its shards. In flat timing of run top-09 on shard-10 the insertion was 587.5 ps,
+2.5 ps under the budget, and the skew 74.3 ps at SS and 99.3 ps at FF. The eight shard clock pins
+saw the clock 284.5 to 295.7 ps after the PLL pin at SS (final stage of run top-09), the two of
+row 1 latest and 11.2 ps apart against the 10 ps of the specification, with a transition of 49.5
+to 54.2 ps at the pins' loads in flat timing, against the 60 ps that the shard assumes. The tree
+has next to no margin on either limit; the next release takes it up.
 
 Arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets below count from the clock arrival at one reference register of the top. That
 register is the one whose arrival, taken midway between early and late, lies nearest the mean over
-all the top's registers, and the constraints pick it in each timing session. In the sign-off of
-run top-08 the reference was ``g_return[1].u_return_link.data[0][84]`` at SS and
-``u_egress_arbiter.entry[0][1634]`` at FF, and sign-off read the mean clock arrival at the
-port registers as 528.5 ps after the ``core_clk`` pin at SS and 350.6 ps at FF. All the top's
-registers, the port registers among them, were clocked 540.3 to 594.7 ps after the pin at SS
-(final stage of run top-08), and the port registers lay within 27.9 ps of their mean.
+all the top's registers, and the constraints pick it in each timing session. For run top-09 the
+reference in ``func`` was ``u_egress_arbiter.entry[0][434]`` at SS and
+``u_egress_arbiter.entry[0][1936]`` at FF (as the hand-off SDCs name them), and sign-off read the
+mean clock arrival at the port registers as 519.1 ps after the ``core_clk`` pin at SS and 343.3 ps
+at FF. All the top's registers, the port registers among them, were clocked 513.2 to 582.2 ps
+after the pin at SS (final stage of run top-09), and the port registers lay within 26.2 ps of
+their mean.
 
 The chip must balance its feed handlers, gateway and cross consumer against this arrival. For
-example, if a feed handler's launching register is clocked 529 ps after the PLL pin at SS, its quote
+example, if a feed handler's launching register is clocked 519 ps after the PLL pin at SS, its quote
 may take up to 500 ps from that edge to reach the quote pins.
 
 Published shard latency
@@ -142,11 +144,11 @@ inputs, and any tool that reads the views holds the slew at the pins to what the
 fast view is characterized with 20 ps at the data inputs to give the shard's earliest internal
 arrivals for hold.
 
-Run shard-08 published 272.7 ps over 5,304 sinks (earliest 248.1 ps, latest 301.6 ps) at the
+Run shard-10 published 271.9 ps over 5,304 sinks (earliest 247.4 ps, latest 301.4 ps) at the
 60 ps transition, which misses the specification's 240 ps. The arrival at the loads of the pin was
-11.0 ps. The seven SRAM clock pins saw the clock 257.4 to 301.6 ps after the shard pin.
+10.9 ps. The seven SRAM clock pins saw the clock 251.8 to 301.4 ps after the shard pin.
 Flat timing must match the published latency within 20 ps at all eight placements. In flat timing
-of run top-08 on shard-09 the placements read 263.7 to 264.5 ps at SS against 272.7 ps, counted
+of run top-09 on shard-10 the placements read 262.8 to 263.9 ps at SS against 271.9 ps, counted
 from the shard pin on the same terms as the published figure.
 
 Port budgets
@@ -211,9 +213,9 @@ Views
 them is committed. It stops when the flat timing reports are missing, unless
 ``HANDOFF_WITHOUT_FLAT=1`` is given, and then the hand-off holds no timing across both levels. The
 hand-off of release 1.0 was built by ``make handoff`` on the databases of runs top-04 and
-shard-08. The current hand-off was built by ``make do-handoff`` on the databases, sign-off
-constraints and flat timing reports of runs top-08 and shard-09. Run top-08 misses the insertion
-budget (Figures), so these views are not those of a signed-off design.
+shard-08. The hand-off of release 1.1 was built by its release run (``make release``, whose last
+step is ``make do-handoff``) on the databases, sign-off constraints and flat timing reports of
+runs top-09 and shard-10.
 
 .. list-table::
    :header-rows: 1
@@ -309,84 +311,84 @@ row says otherwise.
      - Run and source
    * - Die
      - 456.462 x 679.860 um
-     - top-03, routed database (same scripts in top-04)
+     - top-09, routed database
    * - Signal pins
      - 1,073, all on M5
-     - top-03, routed database (same scripts in top-04)
+     - top-09, routed database
    * - ``core_clk`` pin
      - (266.220, 0.120) um
-     - top-03, routed database (same scripts in top-04)
+     - top-09, routed database
    * - PLL keep-out
      - (268.222, 0) to (308.222, 30.000) um
-     - top-03, routed database (same scripts in top-04)
+     - top-09, routed database
    * - Insertion, PLL pin to the latest sink
-     - 597.3 ps at SS (limit 590 ps, missed), 441.6 ps at FF
-     - top-08 with shard-09, flat
+     - 587.5 ps at SS (limit 590 ps), 433.0 ps at FF
+     - top-09 with shard-10, flat
    * - Skew over all registers and SRAM clock pins
-     - 67.9 ps at SS (limit 100 ps), 88.1 ps at FF
-     - top-08 with shard-09, flat
+     - 74.3 ps at SS, 99.3 ps at FF (limit 100 ps)
+     - top-09 with shard-10, flat
    * - PLL pin to the shard clock pins
-     - 291.2 to 305.0 ps at SS (spread 13.8 ps against 10 ps, missed)
-     - top-08, final stage
+     - 284.5 to 295.7 ps at SS (spread 11.2 ps against 10 ps, missed)
+     - top-09, final stage
    * - Clock transition at the shard pins
-     - 49.7 to 53.4 ps at SS (60 ps assumed by the shard)
-     - top-08 with shard-09, flat
+     - 49.5 to 54.2 ps at SS (60 ps assumed by the shard)
+     - top-09 with shard-10, flat
    * - Top registers
-     - 540.3 to 594.7 ps after the PLL pin at SS
-     - top-08, final stage
+     - 513.2 to 582.2 ps after the PLL pin at SS
+     - top-09, final stage
    * - Mean arrival at the port registers
-     - 528.5 ps at SS, 350.6 ps at FF
-     - top-08, sign-off
+     - 519.1 ps at SS, 343.3 ps at FF
+     - top-09, sign-off
    * - Published shard latency
-     - 272.7 ps at a 60 ps pin transition (248.1 to 301.6 ps), limit 240 ps
-     - shard-08
+     - 271.9 ps at a 60 ps pin transition (247.4 to 301.4 ps), limit 240 ps
+     - shard-10
    * - Shard SRAM clock pins
-     - 257.4 to 301.6 ps after the shard pin
-     - shard-08
+     - 251.8 to 301.4 ps after the shard pin
+     - shard-10
    * - Placement latencies
-     - 263.7 to 264.5 ps at SS against 272.7 ps (limit 20 ps)
-     - top-08 with shard-09, flat
+     - 262.8 to 263.9 ps at SS against 271.9 ps (limit 20 ps)
+     - top-09 with shard-10, flat
    * - Flat setup, ``func``
-     - +20.4 ps at SS (``scan_in[235]`` into shard 7)
-     - top-08 with shard-09, flat
+     - +11.7 ps at SS (inside shard 3)
+     - top-09 with shard-10, flat
    * - Flat setup, ``shift`` and ``capture``
-     - +1,321.1 ps at SS
-     - top-08 with shard-09, flat
+     - +1,354.4 ps at SS
+     - top-09 with shard-10, flat
    * - Flat hold
-     - +7.2 ps at FF (inside shard 0); removal of ``rst_n`` at SS +8.4 ps in ``capture``, +11.2 ps
+     - +7.2 ps at FF (inside shard 3); removal of ``rst_n`` at SS +31.1 ps in ``capture``, +33.3 ps
        in ``shift``
-     - top-08 with shard-09, flat
+     - top-09 with shard-10, flat
    * - Hold across the shard boundaries
-     - at least 37.6 ps at FF (out of shard 3; limit 15 ps)
-     - top-08 with shard-09, flat
+     - at least 33.6 ps at FF (into shard 2; limit 15 ps)
+     - top-09 with shard-10, flat
    * - Top setup and hold on the shard's model
-     - +34.3 ps and +8.1 ps (estimates); removal of ``rst_n`` at SS in ``shift`` and ``capture``
-       +17.1 ps
-     - top-08, sign-off
+     - +44.0 ps and +8.0 ps (estimates); removal of ``rst_n`` at SS in ``shift`` and ``capture``
+       +35.3 ps
+     - top-09, sign-off
    * - Shard setup and hold
-     - +21.1 ps and +7.2 ps (SRAM paths are estimates)
-     - shard-09, sign-off
+     - +11.7 ps and +7.2 ps (SRAM paths are estimates)
+     - shard-10, sign-off
    * - Slew over 320 ps
      - none in the top or the shard
-     - top-08 and shard-09, sign-off
+     - top-09 and shard-10, sign-off
    * - Clock slew over 60 ps at TT
-     - none in the top (41.7 ps) or the shard (44.7 ps)
-     - top-08 and shard-09, sign-off
+     - none in the top (40.2 ps) or the shard (45.3 ps)
+     - top-09 and shard-10, sign-off
    * - Static IR drop in the shard
-     - 0.426% on ``VDD``, 0.367% on ``VSS`` (limit 0.5%, estimate)
-     - shard-08, sign-off
+     - 0.426% on ``VDD``, 0.366% on ``VSS`` (limit 0.5%, estimate)
+     - shard-10, sign-off
    * - Static IR drop in the top
-     - 1.358% (limit 2.5%, estimate)
-     - top-08, sign-off
+     - 1.358% on ``VDD``, 1.058% on ``VSS`` (limit 2.5%, estimate)
+     - top-09, sign-off
    * - Power in the testbench's sustained workload at TT
-     - 27.3 mW per shard, 231.3 mW for the block (estimates)
-     - shard-08 and top-04, sign-off
+     - 27.3 mW per shard, 231.4 mW for the block (estimates)
+     - shard-10 and top-09, sign-off
    * - Least SRAM power
      - 2.290 mW (estimate)
-     - shard-08
+     - shard-10
    * - Scan chains
      - 48 of at most 224 flops in the top, 24 of at most 221 in each shard
-     - top-04 and shard-08, stitching stages
+     - top-09 and shard-10, scan shift simulation
    * - Doubled kit cells in the top GDS
      - 0 (176 before the merge was changed)
-     - top-08, hand-off GDS
+     - top-09, hand-off GDS

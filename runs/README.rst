@@ -90,6 +90,14 @@ placer's routing estimate, since nothing is routed yet.
      - 0
      - 0
      - 14,938 (global route, before the ECO)
+   * - :doc:`shard-10`
+     - routed, ECO, SIGNOFF PASS, release bars passed (release 1.1)
+     - +11.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 14,938 (global route, before the ECO)
 
 The closing run's ``make signoff`` at commit f812688 built run shard-08 again on a new machine,
 with the same flow inputs, and gave the same figures and the same sign-off verdict. Run
@@ -191,15 +199,24 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
      - 0
      - 0
      - 310,330
+   * - :doc:`top-09`
+     - routed, SIGNOFF PASS, release bars passed (release 1.1)
+     - +44.0 (flat +11.7)
+     - 0 (flat 0)
+     - +8.0 (flat +7.2; reset removal +35.3 at SS, flat +31.1)
+     - 0
+     - 0
+     - 310,330
 
 Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build. Run
 :doc:`eco-02` holds the three tries of the top's ECO stage on top-04's routed database, none of
-which could be routed, so the release's top is top-04. Run :doc:`clock-01` reads where the clock
+which could be routed, so release 1.0's top is top-04. Release 1.1 is runs :doc:`shard-10` and
+:doc:`top-09`, built from a clean checkout. Run :doc:`clock-01` reads where the clock
 latency goes in shard-09 and top-08, and tries shard trees on shard-09's placement up to global
 routing; it routes nothing.
 
 .. image:: damodar_peg_routed.png
    :width: 300
 
-The picture shows the routed top of run top-08, made from its final database with
+The picture shows the routed top of run top-09 (release 1.1), made from its final database with
 ``flow/common/picture.tcl``.

@@ -92,6 +92,29 @@ cells sum to sign-off's clock network power at both levels.
      - 798
      - 4.580 mW
      - 231.384 mW
+   * - Shard (shard-10, release 1.1)
+     - 128
+     - 0
+     - 446
+     - 1,261
+     - 0
+     - 4.631 mW
+     - 27.300 mW
+   * - Top (top-09, release 1.1)
+     - 1,202
+     - 0
+     - 79
+     - 400
+     - 834
+     - 4.611 mW
+     - 231.366 mW
+
+Release 1.1's databases (``make clock-report`` on runs shard-10 and top-09) give the same shard
+tree to within 1 ps a stage: quadrant wires 40.2 ps on average and 84.7 ps at most, the latest
+sink ``u_slot_1.u_macro/clk`` at 301.4 ps through the same four cells. At the top, row 1's pins
+are again the latest (295.7 ps at shard 2: 23.4 ps of wire from ``clock_split_pins_1_buffer``,
+154 um on M6 and M7), and the latest register (582.2 ps) sits behind a gated branch whose clock
+gate waits behind five BUFx2 delay cells (109 ps) to reach the shards' registers.
 
 Trials on the shard
 -------------------

@@ -2,19 +2,19 @@ name,figure,value
 damodar_peg,bench_events_per_kcycle,3994
 damodar_peg,bench_quote_to_cross_cycles,18
 damodar_peg,bench_same_symbol_spacing_cycles,2
-damodar_peg,cell_area_um2,7799.7
+damodar_peg,cell_area_um2,7791.57
 damodar_peg,core_area_um2,308371
 damodar_peg,die_area_um2,310330
 damodar_peg,excepted_endpoints,6
 damodar_peg,exceptions,11
-damodar_peg,hold_slack_ns,0.0081
+damodar_peg,hold_slack_ns,0.00803
 damodar_peg,max_delays_ns,1.25
 damodar_peg,period_ns,1.25
-damodar_peg,power_mw,231.384
-damodar_peg,setup_slack_ns,0.034347
+damodar_peg,power_mw,231.366
+damodar_peg,setup_slack_ns,0.043976
 damodar_peg,synth_cells,28916
 damodar_peg,timed_endpoints,75913
-damodar_peg,wire_length_um,869241
+damodar_peg,wire_length_um,867808
 peg_shard,bench_events_per_kcycle,3994
 peg_shard,bench_quote_to_cross_cycles,18
 peg_shard,bench_same_symbol_spacing_cycles,2
@@ -23,10 +23,10 @@ peg_shard,core_area_um2,26985.5
 peg_shard,die_area_um2,27703.2
 peg_shard,excepted_endpoints,0
 peg_shard,exceptions,5
-peg_shard,hold_slack_ns,0.007235
+peg_shard,hold_slack_ns,0.007213
 peg_shard,period_ns,1.25
-peg_shard,power_mw,27.3016
-peg_shard,setup_slack_ns,0.021147
+peg_shard,power_mw,27.2996
+peg_shard,setup_slack_ns,0.01169
 peg_shard,synth_cells,29209
 peg_shard,timed_endpoints,36363
-peg_shard,wire_length_um,355699
+peg_shard,wire_length_um,355643

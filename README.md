@@ -4,40 +4,40 @@ Damodar-PEG is the peg repricer of a dark-pool matching chip, which forms the na
 
 ![Routed layout of Damodar-PEG](runs/damodar_peg_routed.png)
 
-The picture shows the routed top of run top-08 (release 1.0 had top-04), with the eight shards as blocks, made from the final database of that run (runs/top-08.rst).
+The picture shows the routed top of run top-09, release 1.1 (release 1.0 had top-04), with the eight shards as blocks, made from the final database of that run (runs/top-09.rst).
 
 The folder doc/ holds the specification, the interface, the design review, the integration notes and the project's own checks. The folder runs/ holds the run records.
 
 ## Targets
 
-Every figure below comes from the closing run, `make signoff` at commit 617776c (runs shard-09 and top-07, records in runs/), unless its row names another run. The shard's layout and views are those of run shard-09, and the top's routing that of run top-06, kept by that run because no input of their stages had changed; the top's swap and final stages and both sign-offs ran again. Timing holds at SS (0.63 V, 100 C) with 5% OCV and hold also at FF. Figures marked flat come from `make flat-timing` on the sign-off netlists and SPEF of both levels. Paths that touch the SRAM rest on its typical-only view and are estimates.
+Every figure below comes from the release run of release 1.1, `make release` at commit 987f9c7 in a clean checkout with an empty build folder and no stage kept (runs shard-10 and top-09, records in runs/). Timing holds at SS (0.63 V, 100 C) with 5% OCV and hold also at FF. Figures marked flat come from `make flat-timing` on the sign-off netlists and SPEF of both levels. Paths that touch the SRAM rest on its typical-only view and are estimates.
 
-| Target | Limit | Measured (closing run) |
+| Target | Limit | Measured (release 1.1) |
 | --- | --- | --- |
-| core_clk | 800 MHz | shard setup +21.1 ps (sign-off); top setup +57.5 ps on the shard's timing model (sign-off, on the chain-end input scan_in[228] into shard 7); flat +21.2 ps at SS (inside shard 3), setup met in every mode and corner |
-| Hold | met at FF | shard +7.2 ps, top +5.3 ps at FF (sign-off); flat +5.3 ps at FF. Removal of rst_n at the reset synchronizer in shift and capture +11.0 ps at SS (sign-off), +9.5 ps flat (Status) |
-| Scan shift | 100 MHz from a south-edge pin | shift mode setup +4.92 ns at SS at the top (sign-off); flat +1,263.0 ps at SS, on the input-to-output path rst_n to quote0_ready |
+| core_clk | 800 MHz | shard setup +11.7 ps (sign-off); top setup +44.0 ps on the shard's timing model (sign-off, on the chain-end input scan_in[232] into shard 7); flat +11.7 ps at SS (inside shard 3), setup met in every mode and corner |
+| Hold | met at FF | shard +7.2 ps, top +8.0 ps at FF (sign-off); flat +7.2 ps at FF. Removal of rst_n at the reset synchronizer in shift and capture +35.3 ps at SS (sign-off), +31.1 ps flat (Status) |
+| Scan shift | 100 MHz from a south-edge pin | shift mode setup +1,354.4 ps at SS at the top (sign-off); flat +1,354.4 ps at SS, on the input-to-output path rst_n to quote0_ready |
 | Scan chains | full scan, at most 300 flops per chain | shard 24 chains of at most 221 flops, top 48 of at most 224; all 240 chains shift a pattern through on the routed netlists of both levels (scan shift simulation) |
-| Clock gating | used | 62 gates in the shard's netlist, copied by its tree into 384 leaf gates (shard-09); 79 in the top |
+| Clock gating | used | 62 gates in the shard's netlist, copied by its tree into 384 leaf gates (shard-10); 79 in the top |
 | Setup and hold uncertainty | 40 ps and 8 ps | in every SDC and judged by sign-off |
-| Quote, order and cross budgets | 500, 680 and 560 ps | in the top's SDC and judged by sign-off; port register skew 17.5 ps at SS (limit 62.5) |
+| Quote, order and cross budgets | 500, 680 and 560 ps | in the top's SDC and judged by sign-off; port register skew 26.2 ps at SS (limit 62.5) |
 | Quote at pin to cross at pin, no contention (`quote_to_cross_cycles`) | at most 19 cycles | 18 cycles (bench, in both sign-offs) |
 | Same-symbol event spacing (`same_symbol_spacing_cycles`) | at most 4 cycles | 2 cycles (bench) |
 | Sustained throughput (`events_per_kcycle`) | at least 3,990 events per 1,000 cycles | 3,994 (bench) |
-| Insertion delay from the PLL pin | at most 590 ps | 588.8 ps at SS, flat (433.5 ps at FF); top-08: 597.3 ps, missed |
-| Skew over all core_clk flops and SRAM clock pins | 100 ps | 59.5 ps at SS and 82.2 ps at FF, flat |
-| Shard clock pins from the PLL pin | at most 320 ps, within 10 ps | 291.2 to 296.2 ps, spread 5.0 ps (top-07, final stage); top-08: 291.2 to 305.0 ps, spread 13.8 ps, missed |
-| Published shard latency | about 220 ps, at most 240 ps | 272.7 ps at the 60 ps pin transition: missed (shard-09) |
-| Flat latency of each placement against the published one | within 20 ps | 263.7 to 264.7 ps against 272.7 ps at SS, flat |
-| Hold at every shard boundary | 15 ps at FF, flat | at least 34.4 ps at FF (into shard 2), flat |
-| Clock slew | 60 ps | shard 44.7 ps, top 37.7 ps at TT (sign-off); shard clock pins 49.6 to 54.0 ps at SS, flat |
+| Insertion delay from the PLL pin | at most 590 ps | 587.5 ps at SS, flat (433.0 ps at FF) |
+| Skew over all core_clk flops and SRAM clock pins | 100 ps | 74.3 ps at SS and 99.3 ps at FF, flat |
+| Shard clock pins from the PLL pin | at most 320 ps, within 10 ps | 284.5 to 295.7 ps, spread 11.2 ps (final stage): the spread missed; flat 283.5 to 294.8 ps |
+| Published shard latency | about 220 ps, at most 240 ps | 271.9 ps at the 60 ps pin transition: missed (shard-10) |
+| Flat latency of each placement against the published one | within 20 ps | 262.8 to 263.9 ps against 271.9 ps at SS, flat |
+| Hold at every shard boundary | 15 ps at FF, flat | at least 33.6 ps at FF (into shard 2), flat |
+| Clock slew | 60 ps | shard 45.3 ps, top 40.2 ps at TT (sign-off); shard clock pins 49.5 to 54.2 ps at SS, flat |
 | Data slew | 320 ps | no pin over at either level (sign-off) |
-| Hold buffers | under 10% of cell area | shard 5.48%, top 8.34% of its own cells, top and 8 shards 5.96% (targets check) |
-| SLVT cells | at most 28% of cells | shard 12.34%, top 6.49%, top and 8 shards 11.50% (targets check) |
-| Shard utilization | 53% | 52.9% at the outline, 55.38% routed (shard-09) |
+| Hold buffers | under 10% of cell area | shard 5.49%, top 8.41% of its own cells, top and 8 shards 5.97% (targets check) |
+| SLVT cells | at most 28% of cells | shard 12.33%, top 6.47%, top and 8 shards 11.48% (targets check) |
+| Shard utilization | 53% | 52.9% at the outline, 55.38% routed (shard-10) |
 | Frozen outlines | shard 27,565 to 27,842 um2, top at most 310,400 um2 | shard 27,703 um2, top 310,330 um2 (both sign-offs) |
 | SRAM power | 2.0 mW or more each | at least 2.290 mW (typical-only SRAM view, an estimate) |
-| Static IR drop per rail | 0.5% in a shard, 2.5% in the top | shard 0.426% on VDD and 0.367% on VSS; top 1.358% and 1.058% with every shard's current (both sign-offs, estimates) |
+| Static IR drop per rail | 0.5% in a shard, 2.5% in the top | shard 0.426% on VDD and 0.366% on VSS; top 1.358% and 1.058% with every shard's current (both sign-offs, estimates) |
 | DRC | no class of error beyond a stock block's | 0 at both levels (sign-off) |
 
 ## Build
@@ -62,7 +62,7 @@ Stages are kept by the content of their inputs, so a rerun starts from the first
 make ci
 ```
 
-This is the command that continuous integration runs (`.ci/run` calls it). It runs `signoff` on the function of both levels with mutants and coverage, the shard flow through global placement and chain stitching with the design and floorplan checks, the scan shift simulation of the stitched shard, the four-state reset simulation, the bad case of every project check (each must fail), and `signoff --early` on the stitched shard and on the top's synthesized netlist. The top's early run has no shard views, so paths into the shards are left to the full run. Items that fail and are listed in signoff/pending are reported as open. It took 20 minutes on a clean clone beside other runs.
+This is the command that continuous integration runs (`.ci/run` calls it). It runs `signoff` on the function of both levels with mutants and coverage, the shard flow through global placement and chain stitching with the design and floorplan checks, the scan shift simulation of the stitched shard, the four-state reset simulation, the bad case of every project check (each must fail), and `signoff --early` on the stitched shard and on the top's synthesized netlist. The top's early run has no shard views, so paths into the shards are left to the full run. Items that fail and are listed in signoff/pending are reported as open. It took 32 minutes on a clean clone with an empty HOME, pinned to three cores beside the release run.
 
 ## RTL freeze
 
@@ -82,25 +82,24 @@ The RTL is frozen at commit bcf2238. The runs of the first full pass called for 
 
 ## Status
 
-Release 1.1 is not made yet. The design is not signed off: the top that the current scripts build misses the insertion budget.
+Release 1.1 (tag `v1.1`, commit 987f9c7, runs shard-10 and top-09) is signed off: `signoff` with the release bars gives SIGNOFF PASS at both levels, and flat timing passes every row. Two of the specification's own budgets are missed and stay open below (the published shard latency and the spread of the shard clock pins). `make release` ran from a clean checkout with an empty build folder and no stage kept, on 15 cores in 5 h 7 min: the shard (85 minutes), its sign-off and release bars beside the top's build (130 minutes), the top's sign-off, the project's checks, flat timing, the top's release bars and the hand-off (runs/shard-10.rst, runs/top-09.rst).
 
-A clean rebuild of commit 52633c3 gave another top than run top-07, whose stages up to detailed routing had been kept from earlier runs. The cause was our scan reordering in the clock-tree stage, which removed orphaned chain buffers in an order that followed memory addresses, so each run numbered the later cells differently and global routing broke ties another way (runs/top-08.rst). The order is now fixed and two runs of that stage are byte-identical at both levels; each flow stage's key also holds the thread count. Every figure in the table above comes from run top-07, which the current scripts no longer give, except where a row names top-08.
+- `signoff run --record` and then `signoff run --release`: SIGNOFF PASS at both levels (shard 28 and 29 passed, top 29 and 30 passed). runs/signoff.csv holds the recorded runs' figures, and runs/release-1.1-signoff.txt the check lines and verdicts of all four runs.
+- Flat timing passes every row: insertion 587.5 ps at SS against 590 ps, skew 74.3 ps at SS and 99.3 ps at FF against 100 ps, setup +11.7 ps at SS, hold +7.2 ps at FF, removal of `rst_n` +31.1 ps at SS, every placement 262.8 to 263.9 ps against the published 271.9 ps, every shard boundary at least 33.6 ps of hold at FF (runs/top-09-flat-timing.txt).
+- The scan shift simulation shifts all 240 chains on the routed netlists, the four-state reset simulation passes, and the targets check passes.
+- The hand-off (`make do-handoff` in the release run, build/handoff/) holds the views of runs top-09 and shard-10, the self-contained SDCs that `make check-handoff-sdc` holds to the sign-off run's budgets, and that run's flat timing reports.
 
-Run top-08 is the top rebuilt from its floorplan with the current scripts on shard-09's views (commit 2204271 and the swap stage's change). It keeps the PLL output strip free of rows and M1 to M7 routing, and its GDS defines each cell once.
+Open in release 1.1, each with its figure:
 
-- `signoff` on the top: SIGNOFF PASS, 29 passed; setup +34.3 ps at SS, hold +8.1 ps at FF, removal of `rst_n` +17.1 ps at SS in `shift` and `capture`, clock slew 41.7 ps at TT, port register skew 27.9 ps, 231.4 mW, IR drop 1.358%, DRC 0.
-- Flat timing with shard-09 fails on insertion: 597.3 ps at SS against 590 ps. Row 1's shard pins arrive at 300.5 and 304.0 ps, 9 ps later than in top-07, through a slower wire from the row's split buffer to its pin buffers, so the shard pins spread 13.8 ps against 10 ps (final stage). Flat setup is +20.4 ps at SS (runs/top-08-flat-timing.txt).
-- The scan shift simulation (240 of 240 chains), the targets check and the swap stage's new bad case pass. Routing had left `func` at 1.6 ps of hold at FF, which the swap stage now repairs too (8.1 ps), by slowing 40 launching scan flops.
-- The shard was not rebuilt through routing in this run. With the fixed reordering its stages give other bytes than shard-09's, with the same stage reports through global routing.
-
-The hand-off (`make do-handoff`, built for runs top-08 and shard-09) now holds a self-contained SDC for each level, mode and corner, which `make check-handoff-sdc` reads in plain OpenSTA and holds to the sign-off run's budgets (18 of 18 pass), a LEF whose M1 to M7 obstructions leave the PLL keep-out and its strip open, and a GDS in which no cell is doubled (*Damodar-PEG integration notes*, Port budgets, PLL pin and keep-out, Views). `make release` runs `make signoff` with `signoff run --release` at each level after its recorded run and then the hand-off. It was not run: with the insertion miss open, no release run from a clean checkout was started, and `signoff run --release` ran only on shard-09's databases (SIGNOFF PASS, 29 passed).
-
-Open, each with its best figure:
-
-- Insertion 597.3 ps against 590 ps (top-08, flat); top-07 met it by 1.2 ps and a clean rebuild of 52633c3 by 0.7 ps, so the tree as built has no margin against routing differences. The shards' published latency, 272.7 ps, stays over the specification's 240 ps.
+- The published shard latency, 271.9 ps, misses the specification's 240 ps (shard-10).
+- The shard clock pins spread 11.2 ps against the specification's 10 ps (284.5 to 295.7 ps, final stage of top-09); row 1's pins are the latest, as in top-07 and top-08.
+- The clock tree has next to no margin: flat insertion passes by 2.5 ps and flat skew at FF by 0.7 ps. top-07 met insertion by 1.2 ps and top-08 missed it by 7.3 ps with the same scripts.
+- The shard's setup at SS is +11.7 ps in shard-10 against +21.1 ps in shard-09. The two layouts part from the clock-tree stage on, where the scan reordering now removes its buffers in a fixed order, and the shard's ECO stage repaired shard-10 to less (+0.1 to +11.7 ps, where shard-09 went from -3.5 to +21.1 ps).
 - The ECO stage on the routed top (`make eco-damodar_peg`, outside the build chain) still cannot reroute only the nets it touched: three tries on top-04 (run eco-02) stopped in the router's incremental mode on kept wires at untouched pins, or ran out of memory in a full reroute. The swap stage is the routed top's scripted ECO, since it needs no routing. The row `eco-damodar_peg` in signoff/pending records it.
 - The shard's timing model gives each input scalar setup and hold constraints, blind to the slew at the pin (runs/top-06.rst); the top's repair keeps its buffers on the chain-end wires for that reason.
 
-Release 1.0 (tag `v1.0`, commit 9be2266, runs shard-08 and top-04) is not signed off at the top.
+After release 1.1 (release 1.2 work, not yet signed off): the shard's clock tree on main is new (SLVT cells, a cluster level, groups kept within one SRAM channel, stronger SRAM clock leaves, balancing to the median leaf, setup repair margin 25 ps). It was judged on shard-09's placement through global routing only (run clock-01): the sinks lay 201 to 240 ps after the shard pin on global routes, where release 1.1's tree read 278 to 333 ps, with 254 balancing buffers in place of 1,261. It is not routed or signed off, so `make signoff` on main builds a design whose figures are not measured yet. `make clock-report` gives each level's tree stage by stage and its clock cells and power.
+
+Release 1.0 (tag `v1.0`, commit 9be2266, runs shard-08 and top-04) is not signed off at the top and is superseded by release 1.1.
 
 `signoff` is used as installed, and no item is open because of the command itself.
