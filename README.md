@@ -93,12 +93,12 @@ Open in release 1.1, each with its figure:
 
 - The published shard latency, 271.9 ps, misses the specification's 240 ps (shard-10).
 - The shard clock pins spread 11.2 ps against the specification's 10 ps (284.5 to 295.7 ps, final stage of top-09); row 1's pins are the latest, as in top-07 and top-08.
-- The clock tree has next to no margin: flat insertion passes by 2.5 ps and flat skew at FF by 0.7 ps. top-07 met insertion by 1.2 ps and top-08 missed it by 7.3 ps with the same scripts.
+- The clock tree has next to no margin: flat insertion passes by 2.5 ps and flat skew at FF by 0.7 ps. top-07 met insertion by 1.2 ps, and top-08, built by the same scripts as top-09 on shard-09's views, missed it by 7.3 ps.
 - The shard's setup at SS is +11.7 ps in shard-10 against +21.1 ps in shard-09. The two layouts part from the clock-tree stage on, where the scan reordering now removes its buffers in a fixed order, and the shard's ECO stage repaired shard-10 to less (+0.1 to +11.7 ps, where shard-09 went from -3.5 to +21.1 ps).
 - The ECO stage on the routed top (`make eco-damodar_peg`, outside the build chain) still cannot reroute only the nets it touched: three tries on top-04 (run eco-02) stopped in the router's incremental mode on kept wires at untouched pins, or ran out of memory in a full reroute. The swap stage is the routed top's scripted ECO, since it needs no routing. The row `eco-damodar_peg` in signoff/pending records it.
 - The shard's timing model gives each input scalar setup and hold constraints, blind to the slew at the pin (runs/top-06.rst); the top's repair keeps its buffers on the chain-end wires for that reason.
 
-After release 1.1 (release 1.2 work, not yet signed off): the shard's clock tree on main is new (SLVT cells, a cluster level, groups kept within one SRAM channel, stronger SRAM clock leaves, balancing to the median leaf, setup repair margin 25 ps). It was judged on shard-09's placement through global routing only (run clock-01): the sinks lay 201 to 240 ps after the shard pin on global routes, where release 1.1's tree read 278 to 333 ps, with 254 balancing buffers in place of 1,261. It is not routed or signed off, so `make signoff` on main builds a design whose figures are not measured yet. `make clock-report` gives each level's tree stage by stage and its clock cells and power.
+After release 1.1 (release 1.2 work, not yet signed off): the shard's clock tree on main is new (SLVT cells, a cluster level, groups kept within one SRAM channel, stronger SRAM clock leaves, balancing to the median leaf, setup repair margin 25 ps). It was judged on shard-09's placement through global routing only (run clock-01): the sinks lay 201 to 240 ps after the shard pin on global routes, where shard-09's tree, which release 1.1 keeps, read 278 to 333 ps on the same footing, with 254 balancing buffers in place of 1,261. It is not routed or signed off, so `make signoff` on main builds a design whose figures are not measured yet. `make clock-report` gives each level's tree stage by stage and its clock cells and power.
 
 Release 1.0 (tag `v1.0`, commit 9be2266, runs shard-08 and top-04) is not signed off at the top and is superseded by release 1.1.
 
