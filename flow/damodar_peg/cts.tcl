@@ -210,6 +210,11 @@ foreach inst [$block getInsts] {
 }
 
 # Leaf trees under the roots and under every clock gate; the trunk and the H stay as built.
+# Leaf clusters of up to 30 registers within 60 um, and no dummy loads: with the tree builder's
+# defaults the top had 1,202 clock buffers for its 10,700 registers, mostly BUFx8 and BUFx12f, and
+# 834 dummy loads (release 1.1), which drew 4.06 of the tree's 4.61 mW. On top-09's placement, the
+# tree stage with these settings gave 859 buffers instead of 1,199 and a third less clock power on
+# placement estimates, for the same arrival spread at the top's registers (run clock-02).
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend leaf_nets [[$inst findITerm GCLK] getNet]
@@ -218,7 +223,8 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
   -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -dont_use_dummy_load -repair_clock_nets
 
 # The shards join their pin buffers after the tree builder, which would otherwise give them a
 # macro tree of their own.
