@@ -25,14 +25,16 @@ proc eco_figures {} {
 set before [eco_figures]
 puts "eco: before, $before"
 
-# Nothing to mend: the routed database passes on unchanged.
+# Nothing to mend: the routed database passes on unchanged. It is copied, not written from this
+# session, since extract_parasitics drops the wires' patches from the database in memory; written
+# after it, the shard lost its patches and sign-off found 22,000 routing and rule violations.
 set hold_floor 5.0
 if {[electrical_count] == 0 && [worst_slack -corner fast -min] >= $hold_floor && [worst_slack -corner slow -max] >= 0} {
   set summary [open $reports/5_3_eco.txt w]
   puts $summary "before the ECO: $before"
   puts $summary "nothing to repair, no net rerouted"
   close $summary
-  write_db $::env(STAGE_OUTPUT)
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   exit
 }
 
