@@ -27,7 +27,7 @@ puts "eco: before, $before"
 
 # Nothing to mend: the routed database passes on unchanged. It is copied, not written from this
 # session, since extract_parasitics drops the wires' patches from the database in memory; written
-# after it, the shard lost its patches and sign-off found 22,000 routing and rule violations.
+# after it, the shard lost its patches and sign-off found 23,000 routing and rule markers.
 set hold_floor 5.0
 if {[electrical_count] == 0 && [worst_slack -corner fast -min] >= $hold_floor && [worst_slack -corner slow -max] >= 0} {
   set summary [open $reports/5_3_eco.txt w]
