@@ -87,7 +87,16 @@ set hold_uncertainty 8
 set boundary_uncertainty 30
 set shard_clocks [get_pins u_shard_*/core_clk]
 set_clock_uncertainty -hold $boundary_uncertainty $shard_clocks
+# Paths from the functional input ports get 15 ps more. Their hold counts from the register nearest
+# the mean clock arrival, with the early and late derates over the whole clock path, and in top-10
+# the ingress port registers' paths lost 12 to 16 ps between here and the routed database (their
+# clock 16 ps later against the reference, the hold buffer's load 1.6 fF more): 284 of them read
+# 0.1 to 3 ps at FF in func and down to -1.3 ps in capture, where no cell was left to swap.
+set port_margin 15
+set port_inputs [get_ports {quote*_valid quote*_data order_valid order_data cross_ready}]
+set_input_delay {*}$outside -min [expr {-$port_margin}] $port_inputs
 repair_timing -hold -hold_margin 15
+set_input_delay {*}$outside -min 0 $port_inputs
 set_clock_uncertainty -hold $hold_uncertainty $shard_clocks
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
