@@ -1,0 +1,142 @@
+clock-02: the top's leaf trees, and both new trees measured routed
+===================================================================
+
+Run clock-01 chose the shard's new tree on global routes. This run tries the top's leaf-tree
+settings at the tree stage, then reads both trees routed: the shard in run shard-11 and the top in
+runs top-10 and top-11.
+
+The top's leaf trees
+--------------------
+
+In release 1.1 the top's tree had 1,202 clock buffers (557 BUFx8 and 768 BUFx12f among them, for
+about 10,700 registers) and 834 dummy loads; buffers and dummy loads drew 4.06 of the tree's
+4.61 mW in sign-off's power run (clock-01). Each trial ran the top's tree stage
+(``flow/damodar_peg/cts.tcl``, its ``clock_tree_synthesis`` call changed) on top-09's placed
+database (``3_2_stitch.odb`` of the release 1.1 build) with a published latency of 200 ps, the
+figure that clock-01 expected of the new shard, two to four threads on cores 8 to 13. Figures on
+placement estimates with the clock on M5, at SS: the cells on the tree's nets, the clock group of
+``report_power`` (default activity; a ranking only, not sign-off's workload), the top registers'
+late arrivals from the stage's clock report, and the worst transition at a register clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against t0
+     - Buffers
+     - Delay cells
+     - Dummy loads
+     - Clock power
+     - Top registers
+     - Register clock slew
+   * - t0
+     - release 1.1's settings (BUFx12f root, BUFx4f/BUFx8/BUFx12f, default clusters)
+     - 1,199
+     - 174
+     - 834
+     - 2.70 mW
+     - 541.2 to 614.9 ps
+     - 92.7 ps
+   * - t1
+     - no dummy loads (``-dont_use_dummy_load``)
+     - 1,199
+     - 175
+     - 0
+     - 2.36 mW
+     - 538.8 to 614.3 ps
+     - 
+   * - t2
+     - t1 with leaf clusters of up to 30 registers within 60 um
+     - 859
+     - 176
+     - 0
+     - 1.74 mW
+     - 538.8 to 615.7 ps
+     - 92.7 ps
+   * - t3
+     - t1 with BUFx4f and BUFx8 only, BUFx8 root
+     - 1,199
+     - 52
+     - 0
+     - 2.02 mW
+     - 543.9 to 646.0 ps
+     - 
+   * - t4
+     - t1 with clusters of up to 40 within 80 um
+     - 831
+     - 173
+     - 0
+     - 1.69 mW
+     - 538.9 to 621.8 ps
+     - 111.3 ps
+   * - t5
+     - t2 with ``-balance_levels``
+     - 859
+     - 176
+     - 0
+     - 1.74 mW
+     - as t2
+     - 92.7 ps
+   * - t6
+     - t1 with clusters of up to 30 within 45 um
+     - 860
+     - 176
+     - 0
+     - 1.74 mW
+     - as t2
+     - 92.7 ps
+
+t3's gated branches came up to 30 ps later (its few delay cells only show that the chains had less
+to add), and t4's clusters broke the transition at the leaves. t2 is on main (commit 44d8e43):
+a third fewer buffers and 36% less clock power than t0 on this measure, the registers' spread
+within 3 ps of t0's. Empty cells were not measured.
+
+The shard, routed (run shard-11)
+--------------------------------
+
+The tree of clock-01 routed clean, and the ECO stage found nothing to repair. The stage table
+(``flow/common/clock_stages.tcl`` on the final database, the sign-off run's SS parasitics, 60 ps at
+the pin; mean/most)::
+
+    kind        depth   n cell       fanout  wire um  cell delay ps  wire delay ps  slew ps
+    root            0   1 BUFx24SL    4-4    130/130    39.3/39.3     11.4/11.4    29.7/29.7
+    quadrant        1   4 BUFx24SL    4-5    124/136    31.0/32.3     13.2/20.9    23.4/27.3
+    cluster         2  17 BUFx16fSL   1-4     37/60     25.0/28.8      3.2/5.9     17.9/20.4
+    branch          3  49 BUFx16fSL   4-12    34/61     23.9/27.4      3.3/6.3     21.3/31.4
+    SRAM leaf       4   6 BUFx16fSL   1-1      1/1      27.2/28.3      2.2/2.3     25.9/26.2
+    gate leaf       4 230 ICGx4SL     2-16    29/59     31.0/38.0      2.0/7.0     33.2/50.6
+    pad             4 254 BUFx2SL     1-1      1/3      21.5/24.5      0.2/0.5     15.4/18.0
+    gate leaf       5 212 ICGx4SL     1-16    25/42     26.8/32.2      1.5/5.2     27.2/39.3
+    (rows of fewer cells left out)
+
+    Path to the latest sink u_capture_stage.sell_slot[179]$_DFFE_PP_/CLK, 213.5 ps
+      cts_root_515 BUFx24SL -> cts_quadrant_511 BUFx24SL (135 um) -> cts_cluster_495 BUFx16fSL
+      -> cts_branch_448 BUFx16fSL -> ctsg_leaf_68 ICGx4SL -> sink
+
+The quadrant wires, 40.2 ps on average and 84.7 ps at most in release 1.1, take 13.2 and 20.9 ps.
+Published latency 191.8 ps (177.6 to 213.5 ps), against 271.9 ps (247.4 to 301.4 ps).
+
+Clock cells and power after, shard (``scripts/clock_cells.py`` over shard-11's sign-off power run;
+the tree's cells sum to sign-off's clock network power)::
+
+    group                     cells  internal mW switching mW   leakage mW     total mW
+    clock buffers               135        0.855        0.788        0.005        1.648
+    clock inverters               0        0.000        0.000        0.000        0.000
+    clock gates                 442        0.395        0.271        0.019        0.685
+    balancing delay cells       254        0.252        0.225        0.002        0.478
+    dummy loads                   0        0.000        0.000        0.000        0.000
+    tree                        831        1.501        1.284        0.026        2.811
+    sign-off clock network power: 2.811 mW; total power: 25.373 mW
+
+Release 1.1 (shard-10): 128 buffers, 0 inverters, 446 gates, 1,261 delay cells, 4.631 of
+27.300 mW.
+
+The top, routed (runs top-10 and top-11)
+----------------------------------------
+
+On top-10's routed database the tree has 878 clock buffers, no inverters, 57 balancing delay cells
+and no dummy loads (release 1.1: 1,202, 0, 400 and 834); the shard pins spread 5.8 ps (11.2 ps in
+release 1.1). Flat timing of its routed trees, as a proxy on the swap stage's extraction (run
+top-10): insertion 510.3 ps at SS, skew 62.2 ps at SS and 61.6 ps at FF, placements 185.6 to
+186.1 ps against 191.8 ps published, pin transitions 52.6 to 55.5 ps, boundary hold at least
+37.7 ps at FF.
