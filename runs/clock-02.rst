@@ -140,3 +140,56 @@ release 1.1). Flat timing of its routed trees, as a proxy on the swap stage's ex
 top-10): insertion 510.3 ps at SS, skew 62.2 ps at SS and 61.6 ps at FF, placements 185.6 to
 186.1 ps against 191.8 ps published, pin transitions 52.6 to 55.5 ps, boundary hold at least
 37.7 ps at FF.
+
+Run top-11 (the same tree, the input ports' hold repaired; every sign-off check passed but the
+two that need a recorded shard run): the shard pins at 283.6 to 289.3 ps (spread 5.7 ps), the top
+registers at 447.6 to 509.4 ps, and on its sign-off power run 878 clock buffers, no inverters,
+79 gates, 57 delay cells and no dummy loads drawing 2.747 mW (release 1.1: 1,202, 0, 79, 400 and
+834, 4.611 mW). The top's total power in that run leaves the shards out and is not compared.
+
+Against the targets of release 1.2
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1 (shard-10, top-09)
+     - Now (shard-11, top-11)
+   * - Published shard latency, at most 240 ps
+     - 271.9 ps
+     - 191.8 ps
+   * - Shard setup at SS, at least +15 ps; hold at FF met
+     - +11.7 ps; +7.2 ps
+     - +47.2 ps; +6.0 ps
+   * - Shard IR drop, at most 0.475% on each rail
+     - 0.426% VDD, 0.366% VSS
+     - 0.45% VDD, 0.471% VSS (at the SRAM leaf ``ctsm_leaf_440`` in the core's top row)
+   * - Flat insertion at SS, at most 575 ps
+     - 587.5 ps
+     - 509.4 ps
+   * - Flat skew at SS and FF, at most 90 ps
+     - 74.3 ps, 99.3 ps
+     - 61.8 ps, 61.4 ps
+   * - Placements within 20 ps of the published latency
+     - 262.8 to 263.9 ps against 271.9 ps
+     - 185.6 to 186.1 ps against 191.8 ps
+   * - Shard pin transitions, at most 60 ps
+     - 49.5 to 54.2 ps
+     - 52.6 to 55.5 ps
+   * - Boundary hold at FF, at least 15 ps
+     - 33.6 ps
+     - 38.0 ps
+   * - Clock network power, shard and top (sign-off power runs)
+     - 4.631 mW, 4.611 mW
+     - 2.811 mW, 2.747 mW
+   * - Balancing delay cells, shard and top
+     - 1,261, 400 (and 834 dummy loads)
+     - 254, 57 (no dummy loads)
+   * - Hold cells, SLVT share (top and eight shards)
+     - 5.97%, 11.48%
+     - 3.53%, 14.34%
+
+Not measured here: SIGNOFF PASS with ``--record`` and ``--release`` at both levels, the top's
+total power and IR drop with the shards' current, and the hand-off; these come from the release
+run. The shard's IR drop meets the release's figure by 0.004 points.
