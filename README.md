@@ -98,7 +98,7 @@ Open in release 1.1, each with its figure:
 - The ECO stage on the routed top (`make eco-damodar_peg`, outside the build chain) still cannot reroute only the nets it touched: three tries on top-04 (run eco-02) stopped in the router's incremental mode on kept wires at untouched pins, or ran out of memory in a full reroute. The swap stage is the routed top's scripted ECO, since it needs no routing. The row `eco-damodar_peg` in signoff/pending records it.
 - The shard's timing model gives each input scalar setup and hold constraints, blind to the slew at the pin (runs/top-06.rst); the top's repair keeps its buffers on the chain-end wires for that reason.
 
-After release 1.1 (release 1.2 work, not yet signed off): the shard's clock tree on main is new (SLVT cells, a cluster level, groups kept within one SRAM channel, stronger SRAM clock leaves, balancing to the median leaf, setup repair margin 25 ps). It was judged on shard-09's placement through global routing only (run clock-01): the sinks lay 201 to 240 ps after the shard pin on global routes, where shard-09's tree, which release 1.1 keeps, read 278 to 333 ps on the same footing, with 254 balancing buffers in place of 1,261. It is not routed or signed off, so `make signoff` on main builds a design whose figures are not measured yet. `make clock-report` gives each level's tree stage by stage and its clock cells and power.
+After release 1.1 (release 1.2 work on main, measured in runs shard-11 and top-11 and not released): the shard's clock tree is new (SLVT cells, a cluster level, groups kept within one SRAM channel, BUFx16f SRAM clock leaves, balancing to the median leaf, setup repair margin 25 ps; run clock-01), the top's leaf trees take clusters of up to 30 registers within 60 um and no dummy loads, and the top's global-route stage gives the functional input ports 15 ps more hold margin (run clock-02). shard-11 publishes 191.8 ps (limit 240 ps), with setup +47.2 ps at SS, hold +6.0 ps at FF and IR drop 0.45%/0.471% (the release's 0.475% met by 0.004 points on VSS); its sign-off failed only the record check against release 1.1's figures. top-11's sign-off failed only `levels` and `record`, since the shard's run was not recorded, which also left the shards out of the top's power and IR figures. Flat timing of the two passes every row: insertion 509.4 ps at SS, skew 61.8 ps at SS and 61.4 ps at FF, placements 185.6 to 186.1 ps against 191.8 ps, boundary hold at least 38.0 ps at FF, shard pins 5.7 ps apart. Clock network power fell from 4.631 to 2.811 mW in the shard and from 4.611 to 2.747 mW in the top, with 254 and 57 balancing cells in place of 1,261 and 400 and no dummy loads (834 before); the top's clock slew at TT rose from 40.2 to 51.0 ps (limit 60). The release run (`make release` from a clean checkout, the release bars at both levels, the hand-off, tag `v1.2`) has not run, and the table above still gives release 1.1. The shard's ECO stage, which found nothing to repair in shard-11, had written its database after extraction and dropped the wires' patches; it now copies it. `make clock-report` gives each level's tree stage by stage and its clock cells and power.
 
 Release 1.0 (tag `v1.0`, commit 9be2266, runs shard-08 and top-04) is not signed off at the top and is superseded by release 1.1.
 
