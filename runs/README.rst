@@ -98,6 +98,14 @@ placer's routing estimate, since nothing is routed yet.
      - 0
      - 0
      - 14,938 (global route, before the ECO)
+   * - :doc:`shard-11`
+     - routed, nothing for the ECO; sign-off failed only the record check (not recorded)
+     - +47.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 14,695 (global route)
 
 The closing run's ``make signoff`` at commit f812688 built run shard-08 again on a new machine,
 with the same flow inputs, and gave the same figures and the same sign-off verdict. Run
@@ -207,13 +215,31 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
      - 0
      - 0
      - 310,330
+   * - :doc:`top-10`
+     - routed; the swap stage failed on input-port hold (capture -1.3 ps at FF)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`top-11`
+     - routed; sign-off failed only levels and record (shard run not recorded); flat timing passed
+     - +71.0 (flat +47.2)
+     - 0 (flat 0)
+     - +8.1 (flat +6.2)
+     - 0
+     - 0
+     - 310,330
 
 Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build. Run
 :doc:`eco-02` holds the three tries of the top's ECO stage on top-04's routed database, none of
 which could be routed, so release 1.0's top is top-04. Release 1.1 is runs :doc:`shard-10` and
 :doc:`top-09`, built from a clean checkout. Run :doc:`clock-01` reads where the clock
 latency goes in shard-09 and top-08, and tries shard trees on shard-09's placement up to global
-routing; it routes nothing.
+routing; it routes nothing. Run :doc:`clock-02` tries the top's leaf trees and reads both new
+trees routed, in runs :doc:`shard-11`, :doc:`top-10` and :doc:`top-11` (release 1.2 work, not a
+release; empty cells were not measured).
 
 .. image:: damodar_peg_routed.png
    :width: 300
