@@ -10,7 +10,7 @@ stage, no sign-off and no hand-off.
 Stages
 ------
 
-Synthesis to placement took 13 minutes, the tree and repair 3, global routing 32 and detailed
+Synthesis to placement took 6 minutes, the tree and repair 3, global routing 32 and detailed
 routing 82 (0 violations, 43 GB at its peak).
 
 .. list-table::
