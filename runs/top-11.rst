@@ -39,7 +39,7 @@ routing 68 minutes with 0 violations, swap 5 minutes, final stage 1.5.
 Sign-off
 --------
 
-``taskset -c 0-7 signoff run signoff/damodar_peg.toml -j 8 --out ...`` (45 minutes)::
+``taskset -c 0-7 signoff run signoff/damodar_peg.toml -j 8 --out ...`` (43 minutes)::
 
     SIGNOFF FAIL damodar_peg (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
