@@ -7,11 +7,13 @@ runs on one functional clock, ``core_clk`` at 800 MHz, taken from the chip's PLL
 four of these blocks to cover 8,192 symbols. The ports, words and behaviour are given in
 *Damodar-PEG interface*, and the structure, floorplan and clocking in *Damodar-PEG specification*.
 
-The block is released as release 1.1: run top-09, built on the views of shard run shard-10, both
+The block is released as release 1.2: run top-12, built on the views of shard run shard-12, both
 rebuilt from a clean checkout by one release run. Both levels' sign-off and release bars give
-SIGNOFF PASS, and flat timing over both levels passes (see the README's Status). Release 1.0 held
-run top-04 on shard-08 and is superseded. These notes describe release 1.1's layout, and each
-measured figure names the run that gave it. The Figures section at the end collects them all, so that a later run can replace them in one
+SIGNOFF PASS, and flat timing over both levels passes (see the README's Status). Release 1.1 held
+run top-09 on shard-10 and release 1.0 run top-04 on shard-08; both are superseded. Release 1.2
+changed the clock trees of both levels: the outline, the pins, the budgets and the set of views
+are as in release 1.1, while the clock arrivals below are earlier. These notes
+describe release 1.2's layout, and each measured figure names the run that gave it. The Figures section at the end collects them all, so that a later run can replace them in one
 place.
 
 Outline and pins
@@ -23,7 +25,7 @@ x = 258.222 um. The top's own cells stand only in the spine and in a 40 um band 
 edge. Signals use M1 to M7, and M8 and M9 carry the power mesh.
 
 All 1,073 signal pins are on M5, on the north or the south edge. The east and west
-edges have no pins. We read the table below from the routed database of run top-09 with
+edges have no pins. We read the table below from the routed database of run top-12 with
 ``scripts/pin_table.tcl``, an OpenROAD query that takes each pin's nearest die edge. Positions are the pin centres along the edge,
 measured from the west side of the die.
 
@@ -109,28 +111,28 @@ latency.
 
 The insertion delay from the PLL pin to the latest register or SRAM clock pin must be at most
 590 ps at SS, and the skew over all of them at most 100 ps, both measured in flat extracted timing
-over the top and its shards. In flat timing of run top-09 on shard-10 the insertion was 587.5 ps,
-2.5 ps under the budget, and the skew 74.3 ps at SS and 99.3 ps at FF. The eight shard clock pins
-saw the clock 284.5 to 295.7 ps after the PLL pin at SS (final stage of run top-09), the two of
-row 1 latest and 11.2 ps apart against the 10 ps of the specification, with a transition of 49.5
-to 54.2 ps at the pins' loads in flat timing, against the 60 ps that the shard assumes. The tree
-has next to no margin on either limit; the next release takes it up.
+over the top and its shards. In flat timing of run top-12 on shard-12 the insertion was 509.4 ps,
+80.6 ps under the budget, and the skew 61.8 ps at SS and 61.4 ps at FF. The eight shard clock pins
+saw the clock 283.6 to 289.3 ps after the PLL pin at SS (final stage of run top-12), 5.7 ps apart
+against the 10 ps of the specification, with a transition of 52.6 to 55.5 ps at the pins' loads in
+flat timing, against the 60 ps that the shard assumes.
 
 Arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets below count from the clock arrival at one reference register of the top. That
 register is the one whose arrival, taken midway between early and late, lies nearest the mean over
-all the top's registers, and the constraints pick it in each timing session. For run top-09 the
-reference in ``func`` was ``u_egress_arbiter.entry[0][434]`` at SS and
-``u_egress_arbiter.entry[0][1936]`` at FF (as the hand-off SDCs name them), and sign-off read the
-mean clock arrival at the port registers as 519.1 ps after the ``core_clk`` pin at SS and 343.3 ps
-at FF. All the top's registers, the port registers among them, were clocked 513.2 to 582.2 ps
-after the pin at SS (final stage of run top-09), and the port registers lay within 26.2 ps of
-their mean.
+all the top's registers, and the constraints pick it in each timing session. For run top-12 the
+reference in ``func`` was ``u_egress_arbiter.entry[1][377]`` at SS and
+``u_egress_arbiter.entry[1][1498]`` at FF (as the hand-off SDCs name them), and sign-off read the
+mean clock arrival at the port registers as 442.2 ps after the ``core_clk`` pin at SS and 300.5 ps
+at FF, 76.9 and 42.8 ps earlier than in release 1.1. Those arrivals are taken midway between early
+and late, as the budgets take them. The late arrivals at all the top's registers, the port
+registers among them, were 447.6 to 509.4 ps after the pin at SS (final stage of run top-12), and
+the port registers lay within 28.6 ps of their mean.
 
 The chip must balance its feed handlers, gateway and cross consumer against this arrival. For
-example, if a feed handler's launching register is clocked 519 ps after the PLL pin at SS, its quote
+example, if a feed handler's launching register is clocked 442 ps after the PLL pin at SS, its quote
 may take up to 500 ps from that edge to reach the quote pins.
 
 Published shard latency
@@ -144,12 +146,12 @@ inputs, and any tool that reads the views holds the slew at the pins to what the
 fast view is characterized with 20 ps at the data inputs to give the shard's earliest internal
 arrivals for hold.
 
-Run shard-10 published 271.9 ps over 5,304 sinks (earliest 247.4 ps, latest 301.4 ps) at the
-60 ps transition, which misses the specification's 240 ps. The arrival at the loads of the pin was
-10.9 ps. The seven SRAM clock pins saw the clock 251.8 to 301.4 ps after the shard pin.
-Flat timing must match the published latency within 20 ps at all eight placements. In flat timing
-of run top-09 on shard-10 the placements read 262.8 to 263.9 ps at SS against 271.9 ps, counted
-from the shard pin on the same terms as the published figure.
+Run shard-12 published 191.8 ps over 5,304 sinks (earliest 177.6 ps, latest 213.5 ps) at the
+60 ps transition, within the specification's 240 ps (271.9 ps in release 1.1). The arrival at the
+loads of the pin was 12.1 ps. The seven SRAM clock pins saw the clock 182.4 to 206.9 ps after the
+shard pin. Flat timing must match the published latency within 20 ps at all eight placements. In
+flat timing of run top-12 on shard-12 the placements read 185.6 to 186.1 ps at SS against
+191.8 ps, counted from the shard pin on the same terms as the published figure.
 
 Port budgets
 ------------
@@ -213,9 +215,9 @@ Views
 them is committed. It stops when the flat timing reports are missing, unless
 ``HANDOFF_WITHOUT_FLAT=1`` is given, and then the hand-off holds no timing across both levels. The
 hand-off of release 1.0 was built by ``make handoff`` on the databases of runs top-04 and
-shard-08. The hand-off of release 1.1 was built by its release run (``make release``, whose last
+shard-08, and those of releases 1.1 and 1.2 by their release runs (``make release``, whose last
 step is ``make do-handoff``) on the databases, sign-off constraints and flat timing reports of
-runs top-09 and shard-10.
+runs top-09 and shard-10 and of runs top-12 and shard-12.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +281,7 @@ runs top-09 and shard-10.
 The SRAM cell (``fakeram_256x128``) in both GDS files is empty, because the kit's fakeram has no
 layout. The SRAMs are present only as LEF and Liberty views, and a real SRAM layout must take the
 cell's place in the chip's GDS. The top GDS defines every cell once. The shard's GDS carries its own copies of the kit's cells and
-of the via cells, so the final stage merges a copy of it in which the 176 cells that the kit's GDS
+of the via cells, so the final stage merges a copy of it in which the 173 cells (run top-12) that the kit's GDS
 and the top's vias also define are emptied, after checking that each is identical to the cell that
 replaces it. The hand-off's GDS check fails on a leaf cell whose shapes are all doubled.
 
@@ -311,84 +313,84 @@ row says otherwise.
      - Run and source
    * - Die
      - 456.462 x 679.860 um
-     - top-09, routed database
+     - top-12, routed database
    * - Signal pins
      - 1,073, all on M5
-     - top-09, routed database
+     - top-12, routed database
    * - ``core_clk`` pin
      - (266.220, 0.120) um
-     - top-09, routed database
+     - top-12, routed database
    * - PLL keep-out
      - (268.222, 0) to (308.222, 30.000) um
-     - top-09, routed database
+     - top-12, routed database
    * - Insertion, PLL pin to the latest sink
-     - 587.5 ps at SS (limit 590 ps), 433.0 ps at FF
-     - top-09 with shard-10, flat
+     - 509.4 ps at SS (limit 590 ps), 360.7 ps at FF
+     - top-12 with shard-12, flat
    * - Skew over all registers and SRAM clock pins
-     - 74.3 ps at SS, 99.3 ps at FF (limit 100 ps)
-     - top-09 with shard-10, flat
+     - 61.8 ps at SS, 61.4 ps at FF (limit 100 ps)
+     - top-12 with shard-12, flat
    * - PLL pin to the shard clock pins
-     - 284.5 to 295.7 ps at SS (spread 11.2 ps against 10 ps, missed)
-     - top-09, final stage
+     - 283.6 to 289.3 ps at SS (spread 5.7 ps, limit 10 ps)
+     - top-12, final stage
    * - Clock transition at the shard pins
-     - 49.5 to 54.2 ps at SS (60 ps assumed by the shard)
-     - top-09 with shard-10, flat
+     - 52.6 to 55.5 ps at SS (60 ps assumed by the shard)
+     - top-12 with shard-12, flat
    * - Top registers
-     - 513.2 to 582.2 ps after the PLL pin at SS
-     - top-09, final stage
+     - 447.6 to 509.4 ps after the PLL pin at SS
+     - top-12, final stage
    * - Mean arrival at the port registers
-     - 519.1 ps at SS, 343.3 ps at FF
-     - top-09, sign-off
+     - 442.2 ps at SS, 300.5 ps at FF
+     - top-12, sign-off
    * - Published shard latency
-     - 271.9 ps at a 60 ps pin transition (247.4 to 301.4 ps), limit 240 ps
-     - shard-10
+     - 191.8 ps at a 60 ps pin transition (177.6 to 213.5 ps), limit 240 ps
+     - shard-12
    * - Shard SRAM clock pins
-     - 251.8 to 301.4 ps after the shard pin
-     - shard-10
+     - 182.4 to 206.9 ps after the shard pin
+     - shard-12
    * - Placement latencies
-     - 262.8 to 263.9 ps at SS against 271.9 ps (limit 20 ps)
-     - top-09 with shard-10, flat
+     - 185.6 to 186.1 ps at SS against 191.8 ps (limit 20 ps)
+     - top-12 with shard-12, flat
    * - Flat setup, ``func``
-     - +11.7 ps at SS (inside shard 3)
-     - top-09 with shard-10, flat
+     - +47.2 ps at SS (inside shard 0)
+     - top-12 with shard-12, flat
    * - Flat setup, ``shift`` and ``capture``
-     - +1,354.4 ps at SS
-     - top-09 with shard-10, flat
+     - +1,299.9 ps at SS
+     - top-12 with shard-12, flat
    * - Flat hold
-     - +7.2 ps at FF (inside shard 3); removal of ``rst_n`` at SS +31.1 ps in ``capture``, +33.3 ps
+     - +6.2 ps at FF (inside shard 1); removal of ``rst_n`` at SS +33.1 ps in ``capture``, +34.2 ps
        in ``shift``
-     - top-09 with shard-10, flat
+     - top-12 with shard-12, flat
    * - Hold across the shard boundaries
-     - at least 33.6 ps at FF (into shard 2; limit 15 ps)
-     - top-09 with shard-10, flat
+     - at least 38.0 ps at FF (into shard 5; limit 15 ps)
+     - top-12 with shard-12, flat
    * - Top setup and hold on the shard's model
-     - +44.0 ps and +8.0 ps (estimates); removal of ``rst_n`` at SS in ``shift`` and ``capture``
-       +35.3 ps
-     - top-09, sign-off
+     - +71.0 ps and +8.1 ps (estimates); removal of ``rst_n`` at SS in ``shift`` and ``capture``
+       +34.6 ps
+     - top-12, sign-off
    * - Shard setup and hold
-     - +11.7 ps and +7.2 ps (SRAM paths are estimates)
-     - shard-10, sign-off
+     - +47.2 ps and +6.0 ps (SRAM paths are estimates)
+     - shard-12, sign-off
    * - Slew over 320 ps
      - none in the top or the shard
-     - top-09 and shard-10, sign-off
+     - top-12 and shard-12, sign-off
    * - Clock slew over 60 ps at TT
-     - none in the top (40.2 ps) or the shard (45.3 ps)
-     - top-09 and shard-10, sign-off
+     - none in the top (51.0 ps) or the shard (39.2 ps)
+     - top-12 and shard-12, sign-off
    * - Static IR drop in the shard
-     - 0.426% on ``VDD``, 0.366% on ``VSS`` (limit 0.5%, estimate)
-     - shard-10, sign-off
+     - 0.449% on ``VDD``, 0.471% on ``VSS`` (limit 0.5%, estimate)
+     - shard-12, sign-off
    * - Static IR drop in the top
-     - 1.358% on ``VDD``, 1.058% on ``VSS`` (limit 2.5%, estimate)
-     - top-09, sign-off
+     - 1.262% on ``VDD``, 0.983% on ``VSS`` (limit 2.5%, estimate)
+     - top-12, sign-off
    * - Power in the testbench's sustained workload at TT
-     - 27.3 mW per shard, 231.4 mW for the block (estimates)
-     - shard-10 and top-09, sign-off
+     - 25.4 mW per shard, 214.1 mW for the block (estimates)
+     - shard-12 and top-12, sign-off
    * - Least SRAM power
      - 2.290 mW (estimate)
-     - shard-10
+     - shard-12
    * - Scan chains
      - 48 of at most 224 flops in the top, 24 of at most 221 in each shard
-     - top-09 and shard-10, scan shift simulation
+     - top-12 and shard-12, scan shift simulation
    * - Doubled kit cells in the top GDS
      - 0 (176 before the merge was changed)
-     - top-09, hand-off GDS
+     - top-12, hand-off GDS

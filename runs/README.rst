@@ -106,6 +106,14 @@ placer's routing estimate, since nothing is routed yet.
      - 0
      - 0
      - 14,695 (global route)
+   * - :doc:`shard-12`
+     - routed, nothing for the ECO, SIGNOFF PASS, release bars passed (release 1.2)
+     - +47.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 14,695 (global route)
 
 The closing run's ``make signoff`` at commit f812688 built run shard-08 again on a new machine,
 with the same flow inputs, and gave the same figures and the same sign-off verdict. Run
@@ -231,6 +239,14 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
      - 0
      - 0
      - 310,330
+   * - :doc:`top-12`
+     - routed, SIGNOFF PASS, release bars passed (release 1.2)
+     - +71.0 (flat +47.2)
+     - 0 (flat 0)
+     - +8.1 (flat +6.2; reset removal +34.6 at SS, flat +33.1)
+     - 0
+     - 0
+     - 310,330
 
 Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build. Run
 :doc:`eco-02` holds the three tries of the top's ECO stage on top-04's routed database, none of
@@ -239,10 +255,11 @@ which could be routed, so release 1.0's top is top-04. Release 1.1 is runs :doc:
 latency goes in shard-09 and top-08, and tries shard trees on shard-09's placement up to global
 routing; it routes nothing. Run :doc:`clock-02` tries the top's leaf trees and reads both new
 trees routed, in runs :doc:`shard-11`, :doc:`top-10` and :doc:`top-11` (release 1.2 work, not a
-release; empty cells were not measured).
+release; empty cells were not measured). Release 1.2 is runs :doc:`shard-12` and :doc:`top-12`,
+built from a clean checkout, whose databases are byte for byte those of shard-11 and top-11.
 
 .. image:: damodar_peg_routed.png
    :width: 300
 
-The picture shows the routed top of run top-09 (release 1.1), made from its final database with
+The picture shows the routed top of run top-12 (release 1.2), made from its final database with
 ``flow/common/picture.tcl``.

@@ -193,3 +193,36 @@ Against the targets of release 1.2
 Not measured here: SIGNOFF PASS with ``--record`` and ``--release`` at both levels, the top's
 total power and IR drop with the shards' current, and the hand-off; these come from the release
 run. The shard's IR drop meets the release's figure by 0.004 points.
+
+In the release run
+------------------
+
+The release run (runs shard-12 and top-12, ``make release`` at commit 630aa25 from a clean
+checkout) rebuilt both levels byte for byte as shard-11 and top-11, so every figure in the table
+above stands for release 1.2. ``make clock-report`` in that run's folder, after the run, gave the
+same clock cells and power at both levels: shard 135 buffers, 0 inverters, 442 gates, 254
+balancing cells, 0 dummy loads, 2.811 mW of 25.373 mW; top 878 buffers, 0 inverters, 79 gates, 57
+balancing cells, 0 dummy loads, 2.747 mW. What the release run added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (shard-10, top-09)
+     - Release 1.2 (shard-12, top-12)
+   * - Sign-off with ``--record``, then ``--release``
+     - SIGNOFF PASS at both levels
+     - SIGNOFF PASS at both levels (shard 28 and 29 passed, top 29 and 30)
+   * - Total power on the workload at TT, top with eight shards
+     - 231.37 mW
+     - 214.07 mW (the shards' share 202.99 mW)
+   * - Clock network power, the top's own tree and eight shard trees (each from its own level's
+       sign-off power run)
+     - 4.611 + 8 x 4.631 = 41.66 mW
+     - 2.747 + 8 x 2.811 = 25.24 mW
+   * - Top IR drop, ``VDD`` and ``VSS``, with the shards' current
+     - 1.358%, 1.058%
+     - 1.262%, 0.983%
+   * - Mean clock arrival at the top's port registers, SS and FF
+     - 519.1 ps, 343.3 ps
+     - 442.2 ps, 300.5 ps
