@@ -53,8 +53,8 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max 125 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
-# rst_n is asynchronous and reaches only the two synchronizer stages, which clear at once and
-# release through the synchronizer. The bound keeps its wire inside one period, and hold has no
-# meaning for it.
+# rst_n is asynchronous and reaches only the clears of the two synchronizer stages. Their fall
+# passes two more flops before it closes the ports, so no output follows rst_n between edges. The
+# bound keeps its wire inside one period, and hold has no meaning for it.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

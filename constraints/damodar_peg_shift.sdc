@@ -25,7 +25,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 # Every port takes 4.0 ns of the tester's 10 ns period. In test_mode rst_n drives the internal
-# reset directly, so it is timed like any other input.
+# reset and the port gate directly, so it is timed like any other input.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -34,8 +34,7 @@ module damodar_peg
 
   logic                              clk;
   logic                              reset_n;
-  logic                              early_reset_n;
-  logic                              cross_valid_held;
+  logic                              port_open;
   logic [ROWS-1:0]                   row_reset_n;
   logic                              ready;
   logic [LANES-1:0]                  lane_valid;
@@ -86,9 +85,9 @@ module damodar_peg
   reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode     (test_mode),
-    .reset_n       (reset_n),
-    .early_reset_n (early_reset_n)
+    .test_mode (test_mode),
+    .reset_n   (reset_n),
+    .port_open (port_open)
   );
 
   // one reset flop per row
@@ -119,6 +118,7 @@ module damodar_peg
     .clk         (clk),
     .rst_n       (reset_n),
     .open        (open),
+    .port_open   (port_open),
     .tick        (tick),
     .lane_valid  (lane_valid),
     .lane_data   (lane_data),
@@ -131,11 +131,11 @@ module damodar_peg
     .head_pop    (head_pop)
   );
 
-  assign quote0_ready = ready & early_reset_n;
-  assign quote1_ready = ready & early_reset_n;
-  assign quote2_ready = ready & early_reset_n;
-  assign quote3_ready = ready & early_reset_n;
-  assign order_ready = ready & early_reset_n;
+  assign quote0_ready = ready;
+  assign quote1_ready = ready;
+  assign quote2_ready = ready;
+  assign quote3_ready = ready;
+  assign order_ready = ready;
 
   // router and configuration
   symbol_router u_symbol_router (
@@ -154,14 +154,13 @@ module damodar_peg
     .beat_stamp    (beat_stamp)
   );
 
-  // A configuration packet is valid at every shard, so shard 0's order lane shows every packet.
   config_decode u_config_decode (
     .clk            (clk),
     .rst_n          (reset_n),
-    .order_valid    (beat_valid[LANES-1]),
-    .order_code     (beat_data[SPINE_ORDER_LSB + SPINE_ORDER_LOW_BITS +: 2]),
-    .order_register (beat_data[SPINE_ORDER_LSB + CONFIG_REGISTER_LSB +: 4]),
-    .order_value    (beat_data[SPINE_ORDER_LSB + CONFIG_VALUE_LSB +: 16]),
+    .order_accepted (order_valid & ready),
+    .order_code     (order_data[ORDER_CODE_LSB +: 2]),
+    .order_register (order_data[CONFIG_REGISTER_LSB +: 4]),
+    .order_value    (order_data[CONFIG_VALUE_LSB +: 16]),
     .tick           (tick),
     .tick_pulse     (tick_pulse)
   );
@@ -406,15 +405,15 @@ module damodar_peg
   egress_arbiter u_egress_arbiter (
     .clk             (clk),
     .rst_n           (reset_n),
+    .port_open       (port_open),
     .candidate_valid (egress_valid),
     .candidate_data  (egress_data),
     .credit          (egress_credit),
-    .cross_valid     (cross_valid_held),
+    .cross_valid     (cross_valid),
     .cross_data      (cross_used),
     .cross_ready     (cross_ready)
   );
 
-  assign cross_valid = cross_valid_held & early_reset_n;
   assign cross_data = {{(CROSS_BITS - CROSS_USED_BITS){1'b0}}, cross_used};
 
   // Reserved input bits, the reserved cross bits of the shards and the top's own scan inputs have

@@ -8,6 +8,7 @@ module egress_arbiter
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   port_open,
   input  logic [SHARDS-1:0]                      candidate_valid,
   input  logic [SHARDS-1:0][CROSS_USED_BITS-1:0] candidate_data,
   output logic [SHARDS-1:0]                      credit,
@@ -104,7 +105,9 @@ module egress_arbiter
       cross_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      if (output_load) begin
+      if (!port_open) begin
+        cross_valid <= 1'b0;
+      end else if (output_load) begin
         cross_valid <= spare_valid | fire;
       end
       spare_valid <= (spare_valid | fire) & ~output_load;

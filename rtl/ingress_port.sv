@@ -10,6 +10,7 @@ module ingress_port
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        open,
+  input  logic                        port_open,
   input  logic [TICK_BITS-1:0]        tick,
   input  logic [LANES-1:0]            lane_valid,
   input  logic [SPINE_BITS-1:0]       lane_data,
@@ -87,7 +88,7 @@ module ingress_port
       if (head_pop) begin
         head <= ~head;
       end
-      ready <= open & (count_after < 2'd2);
+      ready <= open & port_open & (count_after < 2'd2);
     end
   end
 

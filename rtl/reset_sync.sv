@@ -1,13 +1,14 @@
-// The reset is taken through two flops with an asynchronous clear and then held for RESET_CYCLES
-// more cycles by a synchronous counter, so the internal reset outlasts every credit loop however
-// short the pulse on rst_n. In test_mode rst_n drives the internal reset directly, so that scan
-// controls it.
+// rst_n clears the first two flops at once and is released through them, so a pulse of any length
+// is caught. Their fall is asynchronous, so two more flops take it to core_clk before it closes
+// the ports and starts the stretch, and both of those act on the same edge. The stretch then holds
+// the internal reset for RESET_CYCLES more cycles. In test_mode rst_n drives both outputs
+// directly, so that scan controls them.
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
   output logic reset_n,
-  output logic early_reset_n
+  output logic port_open
 );
 
   localparam int RESET_CYCLES = 16;
@@ -16,6 +17,8 @@ module reset_sync (
 
   logic                  meta;
   logic                  synced;
+  logic                  closing_meta;
+  logic                  closing_synced;
   logic [COUNT_BITS-1:0] count;
   logic                  stretched;
 
@@ -30,9 +33,15 @@ module reset_sync (
     end
   end
 
+  // assertion to core_clk
+  always_ff @(posedge clk) begin
+    closing_meta <= synced;
+    closing_synced <= closing_meta;
+  end
+
   // stretch
   always_ff @(posedge clk) begin
-    if (!synced) begin
+    if (!closing_synced) begin
       count <= '0;
       stretched <= 1'b0;
     end else if (!stretched) begin
@@ -43,9 +52,8 @@ module reset_sync (
 
   assign reset_n = test_mode ? rst_n : stretched;
 
-  // The port handshakes are gated with this one, which falls with rst_n itself. The stretched
-  // reset acts only at the next edge, and a transfer on that edge would be taken by logic that is
-  // about to be cleared.
-  assign early_reset_n = test_mode ? rst_n : synced;
+  // The ready flop and the cross_valid flop load this one on the edge at which stretched falls, so
+  // the ports are closed before any logic behind them is cleared.
+  assign port_open = test_mode ? rst_n : closing_synced;
 
 endmodule
