@@ -42,8 +42,8 @@
       "+test=expiry",
       "+test=backpressure",
       "+test=bursts",
-      "+test=config",
-      "+test=reset",
+      "+test=config,tick_boundary,tick_stall",
+      "+test=reset,reset_phase",
       "+test=scrub",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -92,6 +92,40 @@ bad cases (``make test-handoff``, ``make test-handoff-sdc``) also need the layou
 both failed as they should on runs top-08 and shard-09. The checks on routed databases and flat timing run with the full sign-off
 (``make signoff``).
 
+Testbench runs
+--------------
+
+Sign-off runs the top-level testbench at most twelve times, so one run can name several tests,
+separated by commas (``+test=config,tick_boundary,tick_stall``). Each test starts with a reset. In
+every test the bench fails when a ``_ready`` output or the cross port changes other than on a
+rising edge of the logic's clock. Three tests check the timing of ``tick_period`` and of a reset
+at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+   * - ``tick_boundary``
+     - ``tick_period`` writes accepted 4, 3, 2 and 1 cycles before a tick boundary, in the last
+       cycle of a tick and in the first cycle of the next. Quotes under a limit of 0 ticks, each
+       on an idle shard, are fresh only when no boundary falls from the edge that accepted them to
+       the third edge after. Four of them around each boundary (4, 3 and 0 edges before it and 1
+       after it) find the first boundary 820 edges after ``rst_n`` rises, and the two boundaries
+       after each write at the new length.
+   * - ``tick_stall``
+     - A write of 64 taken while the skid waits behind a shard that its candidates stall with
+       ``cross_ready`` low, then a quote of another shard under a limit of 10 ticks, which waits
+       behind the write for 5,200 cycles. It is about 78 ticks old when it is evaluated, so it is
+       stored stale and sends nothing.
+   * - ``reset_phase``
+     - ``rst_n`` falls 140 ps after a rising edge of ``core_clk``, and at 300 to 600, 650 to 1,050
+       and 1,150 ps in steps of 50 ps, with requests held on every port and a candidate held at
+       the cross port. The outputs keep their values until the third edge after the fall and are
+       low from it, and nothing is taken until the ports open again. Transfers taken before that
+       edge are discarded, and a probe of each shard's address 0 after the ports open finds
+       nothing of the held requests.
+
 Surviving mutants
 -----------------
 
