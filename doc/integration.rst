@@ -180,7 +180,10 @@ interface.
      - 125 ps
      - 4.0 ns
    * - ``rst_n``
-     - Asynchronous, wire of at most 1,250 ps, no hold check
+     - Asynchronous, wire of at most 1,250 ps, no hold check. It reaches only the clears of the
+       two synchronizer flops. The outputs change only on ``core_clk`` edges, and the ports close
+       on the third edge after ``rst_n`` falls, or the fourth when it falls just before an edge
+       (*Damodar-PEG interface*, section Reset).
      - 4.0 ns
    * - ``scan_en``, ``test_mode``
      - Held low

@@ -145,7 +145,7 @@ code 3 is accepted and has no effect.
 Each symbol has ``SLOTS_PER_SIDE`` buy slots and as many sell slots (4 in this build). An add
 writes its slot and replaces whatever order was there. A cancel clears the slot. An add or cancel
 whose slot index is ``SLOTS_PER_SIDE`` or more has no effect. An add with peg code 3 clears the
-slot as a cancel does.
+slot as a cancel does, and like a cancel it does not re-evaluate.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -193,9 +193,12 @@ Configuration word
      -
      - A write has no effect
 
-A configuration packet takes effect in arrival order. Every event accepted in a later cycle sees
-the new value, and every event accepted in an earlier cycle or in the same cycle on a quote port sees
-the old one. A new ``tick_period`` starts with the next tick.
+A ``stale_limit`` write takes effect in arrival order. Every event accepted in a later cycle sees
+the new value, and every event accepted in an earlier cycle or in the same cycle on a quote port
+sees the old one. A ``tick_period`` write leaves the tick in which it was accepted at its old length, and
+the next tick has the new length, also when the write was accepted in the last cycle of its tick.
+For example, with ticks of 800 cycles, a write of 64 accepted in any cycle of tick 5, its last
+included, makes tick 6 last 64 cycles.
 
 Cross word (128 bits)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -232,10 +235,14 @@ Time
 ----
 
 The block counts time in ticks of ``tick_period`` cycles with a 16-bit tick counter that wraps.
-Every accepted transfer is stamped with the tick of the cycle that accepted it. The age of a quote
-is the current tick minus its stamp, modulo 65,536. While an event waits inside the block, its age
-saturates at 32,768 ticks, and a stored quote is marked stale before its age can wrap, so an age
-never reads small after a long wait. The largest ``stale_limit`` is 32,767, so a quote that waited
+The counter restarts at zero when the internal reset ends, and the first tick ends 800 cycles later,
+820 cycles after ``rst_n`` rises. Every accepted transfer is stamped with the tick of the cycle that
+accepted it. The age of a quote is the current tick minus its stamp, modulo 65,536. A shard with
+nothing in flight takes an event's age with the tick of the fourth cycle after the cycle that
+accepted it, and with a later tick when the event has to wait on its way, in the skid or behind
+other events of its shard. While an event waits inside the block, its age saturates at 32,768
+ticks, and a stored quote is marked stale before its age can wrap, so an age never reads small
+after a long wait. The largest ``stale_limit`` is 32,767, so a quote that waited
 32,768 ticks or more is stale under every setting.
 
 Function
@@ -289,20 +296,22 @@ sell slot with the lowest price. On equal prices the lower slot index wins.
 Re-evaluation and candidates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A symbol is re-evaluated by an add, and by a quote or an expiry that changes its stored NBBO
-(value or valid flag). A re-evaluation with a valid stored NBBO, at least one buy and one sell,
-and best buy price at or above best sell price sends one candidate. Its price is NBB + NBO
-clipped to lie between the best sell price and the best buy price. Cancels and configuration
-packets never re-evaluate. A candidate does not change any slot, so the same pair can be sent
-again by a later re-evaluation.
+A symbol is re-evaluated by an add with peg code 0 to 2, and by a quote or an expiry that changes
+its stored NBBO (value or valid flag). A re-evaluation with a valid stored NBBO, at least one buy
+and one sell, and best buy price at or above best sell price sends one candidate. Its price is
+NBB + NBO clipped to lie between the best sell price and the best buy price. Cancels, adds with
+peg code 3 and configuration packets never re-evaluate. A candidate does not change any slot, so
+the same pair can be sent again by a later re-evaluation.
 
 An expiry is found by the age scrub, which visits every symbol at least once in every 524,288
-cycles (655 us), whatever the load, and by every quote and every add of the symbol. Cancels and
-configuration packets do not look at the sources. An expiry can therefore go
-unnoticed for at most 655 us plus the pipeline. When the scrub finds an expiry that changes the
-NBBO while the shard has no room for a candidate, it clears the valid bits and marks the symbol
-pending. A pending symbol is re-evaluated at its next add, quote or scrub visit that has room,
-whether or not that changes the NBBO.
+cycles (655 us), whatever the load, and by every quote and every add with peg code 0 to 2 of the
+symbol. Cancels, adds with peg code 3 and configuration packets do not look at the sources. An
+expiry can therefore go unnoticed for at most 655 us plus the pipeline. When the scrub finds an
+expiry that changes the NBBO while the shard has no room for a candidate, it clears the valid bits
+and marks the symbol pending. A visit has no room when all eight candidate places of its shard are
+taken, which happens only while candidates of that shard wait for the cross port. A pending symbol
+is re-evaluated at its next add, quote or scrub visit that has room, whether or not that changes
+the NBBO.
 
 Ordering
 --------
@@ -330,7 +339,9 @@ symbols may leave in any order.
    * - Cancel of an empty slot
      - No effect
    * - Configuration packet during traffic
-     - Quotes of the same cycle and all earlier events use the old value, later events the new one
+     - For a ``stale_limit``, quotes of the same cycle and all earlier events use the old value,
+       later events the new one. A ``tick_period`` sets the length of the tick after the one that
+       accepted it.
    * - Scrub expiry against a new quote of the same source
      - Whichever comes first in the symbol's event order applies. A quote after the expiry makes the source fresh again.
    * - Several shards with a candidate in the same cycle
@@ -352,12 +363,21 @@ candidate is at most 19 cycles when nothing else is in flight (18 in this design
 Reset
 -----
 
-``rst_n`` is asynchronous. Inside, it is synchronized and stretched, so the internal reset lasts
-until 16 cycles after ``rst_n`` has been seen high, however short the pulse. During the internal
-reset every ``_ready`` output and ``cross_valid`` are low, and every input request is ignored.
-After it each shard clears the symbol state in its SRAMs, which takes 256 cycles, and then the ports open: every
-``_ready`` rises at most 400 cycles after ``rst_n`` rises, and a request in the first cycle with
-``_ready`` high is accepted. A reset in the middle of traffic discards every event and candidate
-in flight and all symbol state, and returns the configuration registers to their reset values.
-There is one functional clock domain, so a reset acts on the whole block. In ``test_mode`` the
-synchronizer is bypassed and ``rst_n`` drives the internal reset directly.
+``rst_n`` is asynchronous and active low, and a pulse of any length is caught. The ports close on
+the ``core_clk`` edge at which the internal reset begins, the third edge after ``rst_n`` falls (the
+fourth when it falls just before an edge), and a transfer taken before that edge is discarded with
+the rest. So is a transfer taken on the closing edge itself. Until that edge the ports work as
+usual, and on it every ``_ready`` output and ``cross_valid`` go low. A candidate that transfers on
+or before the closing edge has left the block, and one that was offered and not taken by then is
+discarded. The outputs change only on ``core_clk`` edges, also when ``rst_n`` falls. At power-up
+they are undefined until the third ``core_clk`` edge with ``rst_n`` low, and low from it.
+
+The internal reset ends on the 20th edge after ``rst_n`` rises, however short the pulse. During it
+every ``_ready`` output and ``cross_valid`` are low, and every input request is ignored. After it
+each shard clears the symbol state in its SRAMs, which takes 256 cycles, and then the ports open:
+every ``_ready`` rises at most 400 cycles after ``rst_n`` rises (301 in this design), and a request
+in the first cycle with ``_ready`` high is accepted. A reset discards every event and candidate in
+flight and all symbol state, and returns the configuration registers to their reset values. There
+is one functional clock domain, so a reset acts on the whole block. In ``test_mode`` there is no
+synchronizer or stretch, and ``rst_n`` drives the internal reset and the closing of the ports
+directly.

@@ -93,15 +93,16 @@ timing model.
 Top units
 ---------
 
-The top's synthesized netlist has 28,916 standard cells besides the eight shards, 10,732 of them
+The top's synthesized netlist has 29,636 standard cells besides the eight shards, 10,751 of them
 flops (section Cell counts). Its units are listed in the order in which an event passes them.
 
 ``ingress_port`` is a single two-entry skid for all five lanes. An entry holds one cycle's
 transfers (five valid bits, the 448 data bits and the 16-bit tick stamp of the accepting cycle)
-and is written only in a cycle where some lane transfers. All five ``*_ready`` outputs come from
-one flop, which is high when the skid is not full, the block is out of reset and the ports have
-opened. Because a whole cycle travels as one entry, the arrival order between ports survives a
-stalled router (case S2 of *Damodar-PEG design review*).
+and is written only in a cycle where some lane transfers. All five ``*_ready`` outputs come
+straight from one flop, with no gate after it. The flop is high when the skid has room, the router
+has counted every shard's initial credits, and ``port_open`` from ``reset_sync`` is high, so the
+ports close on a clock edge (section Reset). Because a whole cycle travels as one entry, the
+arrival order between ports survives a stalled router (case S2 of *Damodar-PEG design review*).
 
 ``symbol_router`` takes the skid head as one beat. The shard of a quote or order is its symbol
 bits 2:0. A configuration packet names every shard on lane 4, and a word with code 3 names none,
@@ -109,10 +110,18 @@ so it is dropped after it has been accepted. The router keeps one credit counter
 sends the beat when every shard it names has at least as many credits as lanes naming it. A beat
 waits whole, which keeps arrival order across lanes and cycles.
 
-``config_decode`` watches the order lane of the beats that leave the router. It holds
-``tick_period`` and the 16-bit tick counter, and sends a one-cycle ``bc_tick`` pulse when the
-counter advances. The staleness limits are held in the shards, which apply them when the
-configuration event issues, so they take effect in arrival order.
+``config_decode`` holds ``tick_period`` and the 16-bit tick counter, and sends a one-cycle
+``bc_tick`` pulse when the counter advances. It takes a ``tick_period`` write from the order port
+on the edge that accepts it (``order_valid`` and the ready flop both high), registers it, and
+applies it one cycle later. The port pins go straight into these registers, so the order port's
+input paths stay as short as those into the skid. The tick in which the write was accepted keeps
+its length and the next tick has the new one. A write accepted in the last cycle of a tick is
+applied when the next tick has already begun with the old reload value, so the counter is then set
+one cycle into the new length. For example, with ticks of 800 cycles, a write of 64 accepted on the
+edge that ends tick 5 is applied one edge into tick 6. The counter is then set to 62, the value
+that it has one cycle into a 64-cycle tick, and tick 6 lasts 64 cycles. The staleness limits are
+held in the shards, which apply them when the configuration event issues, so they take effect in
+arrival order.
 
 ``spine_stage`` is one register stage per row, placed in series from the north (rows 3, 2, 1, 0).
 Row ``r`` therefore sees ``4 - r`` stages. The stage registers ``bc_data`` and ``bc_stamp`` only
@@ -125,10 +134,13 @@ takes the ``xc_credit`` pulses north through as many.
 
 ``egress_arbiter`` has one six-entry buffer per shard, chooses between shards round robin, and
 drives ``cross_valid`` and ``cross_data`` from an output skid register. It sends one ``xc_credit``
-pulse for each buffer entry it frees.
+pulse for each buffer entry it frees. The ``cross_valid`` flop loads low while ``port_open`` is
+low.
 
 The wrappers are ``clock_mux`` (``core_clk`` or ``scan_clk``, selected by ``test_mode``),
-``reset_sync``, ``clock_gate`` and ``sram_256x128``.
+``reset_sync`` and ``sram_256x128``. ``reset_sync`` synchronizes ``rst_n``, stretches the internal
+reset and gives ``port_open`` (section Reset). Clock gates are inserted by synthesis (section
+Test).
 
 Shard ports
 -----------
@@ -237,10 +249,10 @@ back at edge ``t + 3``.
    * - t+1
      - capture
      - Read data registered, or the previous event's write data on a same-symbol hit. The event's
-       quote or slot merged into its word.
+       quote or slot merged into its word. Ages and fresh sources registered.
    * - t+2
      - nbbo
-     - Ages, fresh sources, NBB and NBO, SIP fallback, locked or crossed test, pegs
+     - NBB and NBO, SIP fallback, locked or crossed test, pegs
    * - t+3
      - write
      - Quote and state words written. Slot words written on an add or cancel.
@@ -363,31 +375,45 @@ Time and ageing
 
 ``config_decode`` counts ``core_clk`` cycles into ticks of ``tick_period`` cycles. At the reset
 value of 800 a tick is 1 us, and the shortest tick, 64 cycles, is 80 ns. The 16-bit tick counter
-wraps after 65,536 ticks, which is 65.5 ms at 800 cycles and 5.2 ms at 64. Each shard counts the
-``bc_tick`` pulses into its own 16-bit tick, which resets to zero together with the top's counter.
+wraps after 65,536 ticks, which is 65.5 ms at 800 cycles and 5.2 ms at 64. The counter restarts
+at zero when the internal reset ends, and at the reset value the first tick ends 800 cycles later,
+820 cycles after ``rst_n`` rises (section Reset). Each shard counts the ``bc_tick`` pulses into its
+own 16-bit tick, which resets to zero together with the top's counter.
 
 The skid stamps each cycle's transfers with the top's tick, and the stamp travels with the beat
 (``bc_stamp``) and then with each event through the input queue. Because the beat passes the
 router and the same spine stages as the tick pulse, a shard's tick is never behind a stamp that it
-receives. The age of a quote is the shard's tick at the nbbo stage minus the quote's stamp,
-modulo 65,536. A quote held back by a stopped cross port therefore keeps its real age (case S5).
+receives. The capture stage takes the age of each quote as the shard's tick minus the quote's
+stamp, modulo 65,536, so a quote held back by a stopped cross port keeps its real age (case S5).
+
+The age is taken at the same point of time in every row. In row ``r`` the shard's tick trails the
+top's by ``6 - r`` edges (``4 - r`` spine stages, the link register and the shard's counter), and
+an event with nothing ahead of it reaches its capture edge ``10 - r`` edges after the edge that
+accepted it (the router, ``4 - r`` spine stages, link, merge, issue, read and capture). For example,
+a quote accepted at edge 100 into row 0 is captured at edge 110 with the shard's tick of the cycle
+before it, which is the top's tick after edge 103, the tick of the fourth cycle after the accepting
+one. An event that waits in the skid, behind other events of its shard or for a candidate place
+takes a later tick.
 
 An event that waits in the skid or the input queue has its age saturated at 32,768 ticks. Once its
 age reaches 32,768, its stamp is rewritten on every cycle to the current tick minus 32,768. The
 largest ``stale_limit`` is 32,767, so a quote that waited that long is stale under any setting,
 and its age cannot wrap to a small value however long the wait.
 
-A stored quote is aged by ``age_scrub``. The scrub works in rounds of 262,144 (2^18) cycles.
-Address ``k`` has its deadline 1,024 x (``k`` + 1) cycles into the round, so the deadlines are
-spread evenly and address 255 is due at the end of the round. The scrub visits the addresses in
-order, each once per round, in idle slots. When the next unvisited address is past its deadline,
-the scrub takes a slot by force, but never more than one forced slot in 1,024 cycles (512 slots).
-That is the rate of the deadlines themselves, so the scrub keeps up while a fully loaded shard
-loses one slot in 512 to it (case S3). At full load a shard thus completes 511 events in 1,024
-cycles, and the block at most 3,992 events per 1,000 cycles, which is only 2 above the goal of
-3,990.
+A stored quote is aged by ``age_scrub``. The scrub works in rounds of 262,144 (2^18) cycles. Address
+``k`` has its deadline 1,024 x ``k`` + 512 cycles into the round, so the deadlines are spread evenly
+and address 255 is due 512 cycles before the round ends. The scrub visits the addresses in order,
+each once per round, in idle slots, and a quote or an add that re-evaluates counts as the visit of
+its address when that is the address the scrub expects next, since it checks the same ages. When the
+next unvisited address is past its deadline, the scrub takes a slot by force, but never more than
+one forced slot in 1,024 cycles (512 slots). That is the rate of the deadlines themselves, so the
+scrub keeps up while a fully loaded shard loses at most one slot in 512 to it (case S3). At full
+load a shard thus completes at least 511 events in 1,024 cycles, and the block at least 3,992 events
+per 1,000 cycles against the goal of 3,990. Forced slots are rarer than that, because quotes and
+adds often reach the expected address before its deadline. The sustained workload of the bench
+reads 3,994 events per 1,000 cycles (sign-off of runs shard-12 and top-12).
 
-A symbol can be visited early in one round and at its deadline at the end of the next, so the
+A symbol can be visited early in one round and at its deadline near the end of the next, so the
 longest gap between visits is two rounds, 524,288 cycles or 655 us. An expiry goes unnoticed for
 at most 655 us plus the pipeline when no event of the symbol arrives (case R4).
 
@@ -435,14 +461,15 @@ every two cycles, so 12 / 2 = 6 entries let it send at full rate while ``cross_r
 Candidate places
 ~~~~~~~~~~~~~~~~
 
-``issue_control`` reserves a place for every quote, add or scrub re-evaluation that it issues, and
-frees it at the cross stage when no candidate results. A candidate keeps its place until it leaves
-on ``xc_data``, which needs an egress credit. Issue stalls when no place is free. A place is held
-for six cycles (issue to cross) by an event that does not cross, so three places cover the pipeline
-at one event every two cycles, and the remaining places hold candidates waiting for an egress
-credit. With one cross in eight events and ``cross_ready`` high the workload never waits for a
-place. When ``cross_ready`` stays low, the egress buffers fill, then the places, then issue stops,
-the input queues fill and the ports close, and no candidate is dropped (case R3).
+Each shard has eight candidate places. ``issue_control`` reserves a place for every quote, add or
+scrub re-evaluation that it issues, and frees it at the cross stage when no candidate results. A
+candidate keeps its place until it leaves on ``xc_data``, which needs an egress credit. Issue stalls
+when no place is free. A place is held for six cycles (issue to cross) by an event that does not
+cross, so three places cover the pipeline at one event every two cycles, and the remaining places
+hold candidates waiting for an egress credit. With one cross in eight events and ``cross_ready``
+high the workload never waits for a place. When ``cross_ready`` stays low, the egress buffers fill,
+then the places, then issue stops, the input queues fill and the ports close, and no candidate is
+dropped (case R3).
 
 Cell counts
 -----------
@@ -451,9 +478,9 @@ Both levels came out of synthesis larger than the first estimates of about 24,00
 shard and 14,000 for the top. The shard's netlist, after synthesis and the scan swap, has 29,216
 instances: 5,290 scan flops, 62 clock gates, 23,857 other standard cells and the seven SRAMs. The
 floorplan stage prints this total ("Number of instances: 29216" in run shard-07). The top's
-synthesized netlist has 28,924 instances, which are 10,732 flops, 79 clock gates, 18,105 other
+synthesized netlist has 29,644 instances, which are 10,751 flops, 79 clock gates, 18,806 other
 standard cells and the eight shards. Only the two synchronizer stages of its flops stay plain, so
-10,730 become scan flops. In the routed top of run top-03 the flops and clock gates are the same,
+10,749 become scan flops. In the routed top of run top-03 the flops and clock gates are the same,
 and the clock tree, buffering and hold repair have raised the other cells to 28,825.
 
 The tables below are generated by ``scripts/cell_breakdown.py``. Flops and clock gates are
@@ -528,27 +555,27 @@ shard and 12% more in the top.
    * - ``damodar_peg`` outside the units
      - 1
      - 0
-     - 76
+     - 75
    * - ``clock_mux``
      - 0
      - 0
      - 3
    * - ``reset_sync``
-     - 7
+     - 9
      - 0
-     - 26
+     - 28
    * - ``ingress_port``
      - 806
      - 4
-     - 901
+     - 902
    * - ``symbol_router``
      - 484
      - 1
-     - 2,658
+     - 2,689
    * - ``config_decode``
-     - 49
+     - 66
      - 0
-     - 225
+     - 310
    * - ``spine_stage`` (4 copies)
      - 1,708
      - 4
@@ -560,11 +587,11 @@ shard and 12% more in the top.
    * - ``egress_arbiter``
      - 5,477
      - 50
-     - 11,438
+     - 12,649
    * - Total
-     - 10,732
+     - 10,751
      - 79
-     - 20,317 (18,105 in the netlist)
+     - 21,646 (18,806 in the netlist)
 
 In the shard, the part outside the units is the link registers, which keep 380 of the 448 beat
 bits because the reserved fields are not read.
@@ -585,16 +612,33 @@ runs, gives 27,948 standard cells against 30,632 at four. One slot per side is t
 Reset
 -----
 
-``rst_n`` is asynchronous at the pin. ``reset_sync`` passes it through two flops with an
-asynchronous reset and then stretches it with a counter, so the internal reset lasts until 16
-cycles after ``rst_n`` is seen high. The stretch is longer than any credit loop or link flush, so
-a short pulse cannot leave a credit or a candidate from before the reset in a link after it (case
-R8). The internal reset is synchronous and is registered once per row on its way to the shards.
+``rst_n`` is asynchronous at the pin and reaches only the clears of the two synchronizer flops of
+``reset_sync``. It clears both at once, so a pulse of any length is caught, and it is released
+through them. Their fall is asynchronous to ``core_clk``, so two more flops without a reset, the
+assertion stages, take it to the clock and give ``port_open``. A counter then stretches the
+internal reset until 16 cycles after the assertion stages have seen ``rst_n`` high. The stretch is
+longer than any credit loop or link flush, so a short pulse cannot leave a credit or a candidate
+from before the reset in a link after it (case R8). The internal reset is synchronous and is
+registered once per row on its way to the shards.
 
-The ports open about 300 cycles after ``rst_n`` rises. That is the sum of 2 synchronizer cycles,
-the 16-cycle stretch, the row register, the 256-cycle sweep, 16 initial credits, up to four spine
-stages and the ready flop. *Damodar-PEG interface*, section Reset, gives 400 cycles as the bound.
-In ``test_mode`` the synchronizer is bypassed and scan controls the reset.
+The ready flop of ``ingress_port`` and the ``cross_valid`` flop of ``egress_arbiter`` load
+``port_open`` on the same edge at which the stretched reset falls, so the ports are closed before
+any logic behind them is cleared. For example, when ``rst_n`` falls between edges 100 and 101, the
+assertion stages take the fall at edges 101 and 102. At edge 103 the five ``_ready`` outputs and
+``cross_valid`` go low and the internal reset begins, and at edge 104 the logic behind the ports is
+cleared. A transfer taken at edge 103 or before is discarded with everything else in flight. When
+``rst_n`` falls too close before edge 101 for the first assertion stage to resolve, each step comes
+one edge later. No output changes between edges.
+
+The internal reset ends on the 20th edge after ``rst_n`` rises: 2 synchronizer cycles, 2 assertion
+cycles and the 16-cycle stretch. The ports open about 300 cycles after ``rst_n`` rises. That is the
+sum of those 20 cycles, the row register and the shard's own reset register, the 256-cycle sweep,
+16 initial credits, four spine stages for the last credit of row 0, the router's credit counter and
+its flag that all 16 have arrived, and the ready flop, 301 cycles in all. An RTL simulation of the
+testbench reads the same (``ready rose 301 cycles after rst_n rose``), with ``rst_n`` first seen
+high at edge 18, the internal reset ending at edge 37 and the first tick ending at edge 837.
+*Damodar-PEG interface*, section Reset, gives 400 cycles as the bound. In ``test_mode`` ``rst_n``
+drives the internal reset and ``port_open`` directly, so scan controls both.
 
 The functional constraints bound ``rst_n`` to the synchronizer at 1,250 ps for recovery and
 declare it false for hold, since its release is asynchronous there. ``shift`` and ``capture`` time
@@ -712,7 +756,8 @@ Shard tree
 ``flow/peg_shard/cts.tcl`` builds the shard's tree by recursive bisection
 (``flow/common/clock_tree.tcl``) rather than with the tree builder, which balanced the 62 gated
 branches against the free registers with chains of delay buffers and gave each gated net a separate
-H-tree. Each sink sees the same four cells after the pin: root, quadrant, branch and leaf.
+H-tree. Each sink sees the same five cells after the pin: root, quadrant, cluster, branch and leaf,
+with delay buffers ahead of early leaves. Every cell of the tree is SLVT.
 
 .. list-table::
    :header-rows: 1
@@ -721,46 +766,63 @@ H-tree. Each sink sees the same four cells after the pin: root, quadrant, branch
      - Cell
      - Grouping
    * - Root
-     - ``BUFx24_ASAP7_75t_L``
+     - ``BUFx24_ASAP7_75t_SL``
      - One, at the centroid of the quadrant buffers. It is the only load of the ``core_clk`` pin.
    * - Quadrant
-     - ``BUFx24_ASAP7_75t_L``
-     - Four, each over a quarter of the branches
+     - ``BUFx24_ASAP7_75t_SL``
+     - Four, each over a quarter of the clusters
+   * - Cluster
+     - ``BUFx16f_ASAP7_75t_SL``
+     - Up to 4 branches within 70 um
    * - Branch
-     - ``BUFx16f_ASAP7_75t_L``
+     - ``BUFx16f_ASAP7_75t_SL``
      - Up to 12 leaves within 60 um
    * - Leaf
-     - ``ICGx4_ASAP7_75t_L`` (a clock gate or a copy), or ``BUFx8_ASAP7_75t_L``
-     - Up to 16 registers within 30 um (width plus height), or one SRAM clock pin
+     - ``ICGx4_ASAP7_75t_SL`` (a clock gate or a copy), or ``BUFx8_ASAP7_75t_SL``
+     - Up to 16 registers within 30 um (width plus height)
+   * - SRAM leaf
+     - ``BUFx16f_ASAP7_75t_SL``
+     - One beside each SRAM clock pin
    * - Delay
-     - ``BUFx4_ASAP7_75t_L``
-     - About 20 ps each, ahead of a leaf that comes early
+     - ``BUFx2_ASAP7_75t_SL``
+     - Counted at 20 ps each, ahead of a leaf that comes early
 
 A clock gate drives its own leaf. A gate whose registers need more than one leaf gets a copy, with
 the same enable and test enable, for each further leaf, so gated and free registers pass the same
 number of cells. Free registers get buffer leaves. The leaf size keeps the delay of each leaf short,
-since an ICGx4 takes 32 ps with 8 registers and 55 ps with 28. Each SRAM clock pin has a separate
-leaf buffer beside it, so that the macro's large clock input sees a short wire. Quadrant
-buffers sit between the root and the branches because the root's wires to the far branches cost up
-to 120 ps when it drove them directly.
+since an ICGx4 takes 32 ps with 8 registers and 55 ps with 28. Leaves, branches and clusters are
+grouped within one of the channels between the SRAMs or within the rest of the core, because a net
+that spans two channels is routed round the SRAM between them (27.8 ps of wire from a cluster to a
+branch one channel over, run clock-01).
+
+We use SLVT because on shard-09's placement the same tree read a mean latency of 254.3 ps on
+global routes in LVT and 217.1 ps in SLVT (run clock-01). The shard's SLVT share is then 15.97% of
+its cells (targets check of run shard-12), under the specification's 28%. The cluster level sits
+between the quadrants and the branches because without it each quadrant drove 13 or 14 branches
+over up to 351 um, with 41 ps of wire delay on average and 84.5 ps at most (run clock-01, on
+shard-09). With it each quadrant drives four or five clusters, and the quadrant wires take 13.2 ps
+on average and 20.9 ps at most. Each SRAM clock pin has a leaf of its own beside it, so that the
+macro's large clock input (25 fF) sees a short wire. A BUFx8 there took 42 to 52 ps and clocked the
+SRAMs last (run clock-01, on shard-09), where the BUFx16f takes 27.2 ps on average and 28.3 ps at
+most. These routed figures come from the stage table of run clock-02 on the database of run
+shard-11, which run shard-12 rebuilt byte for byte.
 
 Rows and their rails end at the SRAM halos, and a large clock buffer at such a row end drew the
-shard's worst static drop (run shard-06). So branch buffers leave the 5 um band around the SRAM
-that they stand nearest to, and the root and the quadrants move to the nearest place that is 5 um
-clear of every SRAM. No spot in the 8 um channels between the SRAMs is 5 um clear of both sides,
-so those three leave the channels altogether. The pin, root and quadrant nets route at double
-spacing, and each clock cell keeps one site free on either side.
+shard's worst static drop (run shard-06). So branch and cluster buffers leave the 5 um band around
+the SRAM that they stand nearest to, and the root and the quadrants move to the nearest place that
+is 5 um clear of every SRAM. No spot in the 8 um channels between the SRAMs is 5 um clear of both
+sides, so the root and the quadrants leave the channels altogether. The pin, root and quadrant nets
+route at double spacing, and each clock cell keeps one site free on either side.
 
-Once the tree stands, the stage measures the mean arrival of each leaf with placement wires and
-puts delay buffers ahead of each early leaf, as many as bring its mean to 15 ps below the 95th
-percentile of the leaf means. The latest 5% of leaves are left as they are, so that a few far
-leaves do not pull the whole shard late. The chains are then reordered leaf by leaf (section
-Test). In run shard-08 the tree had 516 leaves (384 of them copies of the 62 clock gates of
-synthesis), 53 branches and 1,261 delay buffers. Its leaf means ran from 235.3 to 344.7 ps before
-balancing (median 255.2 ps, 95th percentile 324.7 ps), so the target was 309.7 ps. Because the
-port buffers now stand at their pins, placement pushed two quadrant buffers 47 and 19 um out of
-the SRAM channels, which spread the leaf means and so the padding (772 delay buffers in run
-shard-07).
+Once the tree stands, the stage measures the mean arrival of each leaf on placement wires and puts
+delay buffers ahead of each early leaf, as many as bring its mean to 10 ps over the median of the
+leaf means. Leaves later than that are left as they are, so that a few far leaves do not pull the
+whole shard late. With a target 15 ps under the 95th percentile instead, the same tree took 449
+delay buffers and a mean of 260.8 ps, against 259 and 254.3 ps with the median (run clock-01, LVT,
+global routes). The chains are then reordered leaf by leaf (section Test). In run shard-12 the tree
+has 135 buffers, 442 gate leaves (the 62 clock gates of synthesis and 380 copies) and 254 delay
+buffers, and it draws 2.811 mW of the shard's 25.373 mW in the sign-off power run (``make
+clock-report``).
 
 Published latency and the shard pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -770,9 +832,9 @@ its ``core_clk`` pin, at SS, extracted, with a 60 ps transition at the pin. The 
 measures it on the routed shard and writes it beside the arrival at the pin's loads (the
 root's input). The top's clock tree stage reads both from there, so the top is always balanced to
 the shard that it is built with. The published figure of each shard run is recorded with the run.
-Run shard-08 published 272.7 ps (earliest sink 248.1 ps, latest 301.6 ps) with the arrival at the
-pin's loads at 11.0 ps. Run shard-07 had published 234.8 ps, measured with an ideal edge at the pin
-before the pin transition was stated.
+Run shard-12 published 191.8 ps over 5,304 sinks (earliest 177.6 ps, latest 213.5 ps) with the
+arrival at the pin's loads at 12.1 ps, and its SRAM clock pins saw the clock 182.4 to 206.9 ps
+after the pin.
 
 The shard's constraints state the transitions that the top guarantees at the shard's pins: 60 ps
 at ``core_clk`` and 100 ps at each data input. The shard's sign-off timing keeps a
@@ -805,41 +867,46 @@ unless the table says otherwise.
      - Measured
    * - PLL pin to each shard clock pin
      - At most 320 ps, the eight pins within 10 ps of each other
-     - 290.9 to 300.4 ps (run top-04, final stage)
+     - 283.6 to 289.3 ps, 5.7 ps apart (run top-12, final stage)
    * - Published shard latency
      - About 220 ps, at most 240 ps
-     - 272.7 ps at the 60 ps pin transition: missed (run shard-08)
+     - 191.8 ps at the 60 ps pin transition (run shard-12)
    * - Shard sinks around the shard's own mean
      - Within 20 ps either way
-     - 248.1 to 301.6 ps about a mean of 272.7 ps, so 24.6 ps early and 28.9 ps late: missed (run
-       shard-08)
+     - 177.6 to 213.5 ps about a mean of 191.8 ps, so 14.2 ps early and 21.7 ps late: missed (run
+       shard-12)
    * - Each placement's mean against the published latency
      - Within 5 ps by design (20 ps is the specification's limit)
-     - 270.3 to 274.2 ps against 272.7 ps, so within 2.4 ps (runs top-04 and shard-08, flat)
+     - 185.6 to 186.1 ps against 191.8 ps, so 5.7 to 6.2 ps early: missed, within the
+       specification's 20 ps (run top-12 on shard-12, flat)
    * - Top registers
      - Inside the span of all shard sinks, widened by 20 ps at each end
      - Not reported separately. The skew below covers it.
    * - Insertion, PLL pin to the latest sink
      - 320 + 240 + 20 = 580 ps, under 590 ps
-     - 609.2 ps: missed, because the published latency is 32.7 ps over its 240 ps (run top-04)
+     - 509.4 ps (run top-12 on shard-12, flat)
    * - Skew over all ``core_clk`` registers and SRAM clock pins
      - 50 + 2 x 20 = 90 ps, under 100 ps
-     - 75.2 ps (run top-04)
+     - 61.8 ps, and 61.4 ps at FF (run top-12 on shard-12, flat)
 
 The 320 ps for the shard pins is what the 590 ps insertion limit leaves after the largest
-published latency, the 20 ps spread and 10 ps of margin. The nine cells from the PLL pin took
-about 32 ps each with their wires in run top-03, 290 ps in all (291 to 300 ps in run top-04, with
-the taps as the ninth cell). All pins have the same cells on nearly the same lengths, so the spread
-of the eight pins comes mainly from how their wires are routed (7.6 ps in run top-03, 9.6 ps in
-run top-04). The published
-latency is set by the shard's four cells and by the balancing, which pads early leaves to 15 ps
-below the latest 5%.
+published latency, the 20 ps spread and 10 ps of margin. The nine cells from the PLL pin take about
+32 ps each with their wires, and the pins saw the clock 283.6 to 289.3 ps after the PLL pin (run
+top-12, final stage). All pins have the same cells on nearly the same lengths, so the spread of the
+eight pins comes mainly from how their wires are routed. The published latency is set by the
+shard's five cells and by the balancing, which pads early leaves up to 10 ps over the median leaf.
 
 The shard sinks over all placements span at most 50 ps. The spread of 20 ps either way about
 each shard's mean gives 40 ps, and the placement means, within 5 ps of the published latency,
 add 10 ps. The top registers may lie 20 ps outside that span at each end, which gives the 90 ps.
 The insertion budget adds the pins' 320 ps, the largest published latency and the spread of
 20 ps. Both sums leave 10 ps (case R5), and a placement 5 ps late still leaves 5 ps of insertion.
+
+Two of these budgets are missed in release 1.2. The latest sink of run shard-12 comes 21.7 ps
+after the shard's mean, and flat timing of run top-12 reads every placement 5.7 to 6.2 ps under the
+published latency. The specification's own limits are met all the same: skew 61.8 ps against
+100 ps, insertion 509.4 ps against 590 ps and every placement within 6.2 ps of the published
+latency against 20 ps (run top-12 on shard-12, flat).
 
 Hold at the shard boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -861,20 +928,22 @@ Every flop is a scan flop except the two synchronizer stages of ``reset_sync``. 
 the chains, and no compression is used. A chain holds at most 280 flops, 20 under the
 specification's 300, so an ECO can add a few. Each shard keeps its own 24 chains and the top its
 own 48, and every chain has its own pins on the south edge. The shard's 5,290 flops fill its 24
-chains to at most 221 flops, and the top's 10,730 scan flops fill its 48 chains to at most 224
-(stitching stages of runs shard-07 and top-03).
+chains to at most 221 flops, and the top's 10,749 scan flops fill its 48 chains to at most 224
+(stitching stages of runs shard-12 and top-13).
 
 The top's ``scan_in`` and ``scan_out`` have 240 bits. Bits 47:0 are the top's own chains, and
 then each shard has 24 bits in shard order, wired straight to its ``scan_in`` and ``scan_out``.
 
-Clock gates are inferred from register enables at synthesis and use ``clock_gate``, an
-``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable, so every gated flop shifts in
-``shift``. The shard's clock tree upsizes its gates to ``ICGx4_ASAP7_75t_L`` and copies them, one
-for each leaf; the top upsizes its own to ``ICGx2``. The chains are first stitched by location, each out along
-one half of a horizontal band of flops and back along the other, so both ends face the chain's
-pins. Once the clock tree is built, each half of a chain takes its flops leaf by leaf, so that a
-shift from one flop to the next crosses a clock skew only where it changes leaf; each chain keeps
-its flops, its length and its pins. ``scan_clk`` shifts at 100 MHz from its south-edge pin.
+Clock gates are inferred from register enables at synthesis, wherever one enable holds at least
+8 flops. Synthesis inserts the kit's ``ICGx1_ASAP7_75t_R`` directly, with its test enable tied low,
+and the scan swap stage connects every gate's test enable to ``scan_en``, so every gated flop
+shifts in ``shift``. The RTL itself instantiates no clock gate. The shard's clock tree upsizes its
+gates to ``ICGx4_ASAP7_75t_SL`` and copies them, one for each leaf, and the top upsizes its own to
+``ICGx2``. The chains are first stitched by location, each out along one half of a horizontal band
+of flops and back along the other, so both ends face the chain's pins. Once the clock tree is
+built, each half of a chain takes its flops leaf by leaf, so that a shift from one flop to the next
+crosses a clock skew only where it changes leaf; each chain keeps its flops, its length and its
+pins. ``scan_clk`` shifts at 100 MHz from its south-edge pin.
 
 Floorplan
 ---------
