@@ -9,6 +9,16 @@
 # A cell is swapped only where its setup slack, in the mode and in func, is large; a last session
 # per mode, the functional one too, then reads setup and hold, and the stage fails if any is short.
 #
+# The functional session first gives a clock gate the faster variant of its footprint when its
+# registers come more than gate_late after the mean of the top's registers. The top's gates are
+# RVT in an SLVT tree. In run top-13 the gate of spine_0's data register clocked its registers
+# 558 to 568 ps after the pin, against about 500 ps for the mean, and so set the top's skew.
+#
+# The functional session also mends setup that detailed routing left short, the other way round:
+# cells on such a path get the faster variant of their footprint (R to L, L to SL), and only
+# where the hold slack through them is large. In run top-13 the order port's path into
+# config_decode ran through two hold buffers that routing had left with 107 ps of hold to spare.
+#
 # The driver runs the modes in sessions of their own (one set of constraints per session), each
 # reading the database that the previous one wrote; a trial session with the test modes as scenes
 # beside func did not finish one report_checks in 20 minutes. The functional mode is repaired first,
@@ -25,6 +35,12 @@ set setup_floor 60.0
 # stage's extraction and the sign-off's read the reset's removal up to 2.2 ps apart (run top-06)
 set check_hold 3.0
 set check_setup 0.0
+# functional setup paths under this slack at SS are sped up, through cells whose hold slack at SS
+# and FF exceeds the floor, ps
+set setup_margin 10.0
+set hold_floor 60.0
+# a clock gate whose registers come this much later than the mean of the top's registers, ps
+set gate_late 40.0
 set test_modes {shift capture}
 set repair_modes [expr {[info exists ::env(SWAP_REPAIR_MODES)] ? $::env(SWAP_REPAIR_MODES) : [concat func $test_modes]}]
 
@@ -70,6 +86,14 @@ proc slower {master} {
   return ""
 }
 
+# the same footprint with a faster threshold voltage, or "" at SLVT
+proc faster {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
+    return [expr {$vt eq "R" ? "${base}L" : "${base}SL"}]
+  }
+  return ""
+}
+
 # Combinational cells, and the scan flops, whose slower variant lengthens clock to output. A flop's
 # setup counts at its data inputs as well, which the slower variant also slows. In top-08 the
 # worst func hold at FF, 1.6 ps after routing, ran from a return-link flop through one RVT inverter
@@ -82,22 +106,45 @@ proc swappable {inst} {
   return [string match SDFH* [$master getName]]
 }
 
+# the clock gate above a register, through the tree's buffers, or "" for a free register
+proc clock_gate_of {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 16 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} { set driver $term }
+    }
+    if {$driver eq ""} { return "" }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} { return $cell }
+    set iterm [$cell findITerm A]
+  }
+  return ""
+}
+
 proc timed_pin {iterm} {
   if {[$iterm isOutputSignal]} { return 1 }
   return [expr {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] in {D SI}}]
 }
 
-# the worst setup slack at the cell's timed pins in this session, or "" where none is timed
-proc cell_setup {inst} {
+# the worst setup (max) or hold (min) slack at the cell's timed pins in this session, or "" where
+# none is timed
+proc cell_slack {inst {kind max}} {
   set worst ""
   foreach iterm [$inst getITerms] {
     if {![timed_pin $iterm]} continue
     set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
     if {$pin eq "NULL" || $pin eq ""} continue
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin slack_$kind]
     if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
   }
   return $worst
+}
+
+proc cell_setup {inst} {
+  return [cell_slack $inst max]
 }
 
 set sta_recovery_removal_checks_enabled 1
@@ -133,6 +180,46 @@ if {[info exists ::env(SWAP_MODE)]} {
       set func_setup([lindex $line 0]) [lindex $line 1]
     }
     close $handle
+  }
+  # each round moves a gate one step, R to L or L to SL
+  for {set round 1} {$::env(SWAP_REPAIR) && $mode eq "func" && $round <= 2} {incr round} {
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+      set pin [sta::find_pin "[$inst getName]/CLK"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} { lappend arrivals [list $inst $arrival] }
+    }
+    if {[llength $arrivals] == 0} { error "swap: no register clock arrival in func" }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+    set late_gates {}
+    foreach item $arrivals {
+      lassign $item inst arrival
+      if {$arrival <= $mean + $gate_late} continue
+      set gate [clock_gate_of $inst]
+      if {$gate eq ""} continue
+      set name [$gate getName]
+      if {![dict exists $late_gates $name] || $arrival > [dict get $late_gates $name]} {
+        dict set late_gates $name $arrival
+      }
+    }
+    set moved 0
+    foreach name [dict keys $late_gates] {
+      set gate [$block findInst $name]
+      set old [[$gate getMaster] getName]
+      set target [faster $old]
+      if {$target eq "" || [$db findMaster $target] eq "NULL"} {
+        puts [format "swap: round %d, late clock gate %s (%s) has no faster variant" $round $name $old]
+        continue
+      }
+      replace_cell $name $target
+      puts [format "swap: round %d, clock gate %s %s -> %s (latest register %.1f ps, mean of the top's registers %.1f ps)" \
+        $round $name $old $target [dict get $late_gates $name] $mean]
+      incr moved
+    }
+    if {$moved == 0} break
   }
   if {$::env(SWAP_REPAIR)} {
     set swapped 0
@@ -198,6 +285,59 @@ if {[info exists ::env(SWAP_MODE)]} {
     }
     puts "swap: $swapped cells swapped in $mode"
   }
+  if {$::env(SWAP_REPAIR) && $mode eq "func"} {
+    set sped 0
+    for {set pass 1} {$pass <= 12} {incr pass} {
+      set found {}
+      foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 \
+          -endpoint_path_count 1 -slack_max $setup_margin] {
+        set drivers {}
+        foreach pin [[$path_end path] pins] {
+          if {[$pin is_driver] && ![$pin is_top_level_port] && ![sta::is_clock $pin]} {
+            lappend drivers [get_full_name $pin]
+          }
+        }
+        lappend found [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]] $drivers]
+      }
+      if {[llength $found] == 0} break
+      set changed 0
+      set touched {}
+      foreach item $found {
+        lassign $item endpoint slack drivers
+        set skip 0
+        set best ""
+        set best_hold $hold_floor
+        foreach pin_name $drivers {
+          set pin [sta::find_pin $pin_name]
+          set db_inst [sta::sta_to_db_inst [$pin instance]]
+          if {$db_inst eq "NULL"} continue
+          if {[dict exists $touched [$db_inst getName]]} { set skip 1; break }
+          if {[$db_inst isDoNotTouch] || ![swappable $db_inst]} continue
+          set target [faster [[$db_inst getMaster] getName]]
+          if {$target eq "" || [$db findMaster $target] eq "NULL"} continue
+          set hold [cell_slack $db_inst min]
+          if {$hold ne "" && $hold > $best_hold} {
+            set best $db_inst
+            set best_hold $hold
+          }
+        }
+        if {$skip} continue
+        if {$best eq ""} {
+          puts [format "swap: pass %d, no cell to speed up on %s (%.1f ps)" $pass $endpoint $slack]
+          continue
+        }
+        set old [[$best getMaster] getName]
+        replace_cell [$best getName] [faster $old]
+        puts [format "swap: pass %d, %s %s -> %s (endpoint %s, setup %.1f ps, hold through it %.1f ps)" $pass \
+          [$best getName] $old [faster $old] $endpoint $slack $best_hold]
+        dict set touched [$best getName] 1
+        incr sped
+        incr changed
+      }
+      if {$changed == 0} break
+    }
+    puts "swap: $sped cells sped up in func"
+  }
   puts "swap: after, [figures $mode]"
   write_db $::env(SWAP_OUTPUT)
   exit 0
@@ -224,17 +364,19 @@ proc session {mode input output repair {part ""}} {
   set lines [regexp -all -inline -line {^swap: .*$} [read $handle]]
   close $handle
   # paths that no swap could lengthen, counted here and listed in the session's log
-  set stuck [llength [lsearch -all $lines {*no cell to swap*}]]
-  set lines [lsearch -all -inline -not $lines {*no cell to swap*}]
+  set stuck [llength [lsearch -all $lines {*no cell to *}]]
+  set lines [lsearch -all -inline -not $lines {*no cell to *}]
   if {$stuck > 0} {
-    set lines [linsert $lines end-1 "swap: $stuck short paths found with no cell to swap (listed in $log)"]
+    set lines [linsert $lines end-1 "swap: $stuck short paths found with no cell to swap or speed up (listed in $log)"]
   }
   if {[llength $lines] < 2} { error "swap: the $mode session wrote no figures, log $log" }
   return $lines
 }
 
 set summary [list "Threshold-voltage swap on the routed top (hold margin $hold_margin ps at SS and FF in\
-  [join $repair_modes {, }]; setup through a swapped cell above $setup_floor ps)"]
+  [join $repair_modes {, }]; setup through a swapped cell above $setup_floor ps; func setup under\
+  $setup_margin ps sped up through cells with hold above $hold_floor ps; clock gates whose registers\
+  come $gate_late ps after the mean sped up)"]
 set current $::env(STAGE_INPUT)
 set slacks $level_dir/5_3_swap_func_setup.txt
 file delete $slacks
