@@ -25,7 +25,7 @@ peg_shard,excepted_endpoints,0
 peg_shard,exceptions,5
 peg_shard,hold_slack_ns,0.005983
 peg_shard,period_ns,1.25
-peg_shard,power_mw,25.3732
+peg_shard,power_mw,25.3763
 peg_shard,setup_slack_ns,0.047189
 peg_shard,synth_cells,29209
 peg_shard,timed_endpoints,36351
