@@ -114,6 +114,14 @@ placer's routing estimate, since nothing is routed yet.
      - 0
      - 0
      - 14,695 (global route)
+   * - :doc:`shard-13`
+     - routed, shard-12's layout rebuilt, SIGNOFF PASS with the new testbench
+     - +47.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 14,695 (global route)
 
 The closing run's ``make signoff`` at commit f812688 built run shard-08 again on a new machine,
 with the same flow inputs, and gave the same figures and the same sign-off verdict. Run
@@ -247,6 +255,14 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
      - 0
      - 0
      - 310,330
+   * - :doc:`top-13`
+     - routed, laid out again for the RTL repairs, SIGNOFF FAIL on clock slew at two pins (open)
+     - +24.8 (flat +33.1)
+     - 0 (flat 0)
+     - +8.8 (flat +6.2; reset removal +24.5 at SS, flat +22.1)
+     - 0
+     - 0
+     - 310,330
 
 Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build. Run
 :doc:`eco-02` holds the three tries of the top's ECO stage on top-04's routed database, none of
@@ -257,9 +273,11 @@ routing; it routes nothing. Run :doc:`clock-02` tries the top's leaf trees and r
 trees routed, in runs :doc:`shard-11`, :doc:`top-10` and :doc:`top-11` (release 1.2 work, not a
 release; empty cells were not measured). Release 1.2 is runs :doc:`shard-12` and :doc:`top-12`,
 built from a clean checkout, whose databases are byte for byte those of shard-11 and top-11.
+Runs :doc:`shard-13` and :doc:`top-13` rebuild both levels for the RTL repairs of commit 57d6d9a:
+the shard is shard-12's layout again, and the top is laid out anew.
 
-.. image:: damodar_peg_routed.png
+.. image:: top-13_routed.png
    :width: 300
 
-The picture shows the routed top of run top-12 (release 1.2), made from its final database with
-``flow/common/picture.tcl``.
+The picture shows the routed top of run top-13, made from its final database with
+``flow/common/picture.tcl``. ``damodar_peg_routed.png`` is that of run top-12 (release 1.2).
