@@ -220,7 +220,9 @@ them is committed. It stops when the flat timing reports are missing, unless
 hand-off of release 1.0 was built by ``make handoff`` on the databases of runs top-04 and
 shard-08, and those of releases 1.1 and 1.2 by their release runs (``make release``, whose last
 step is ``make do-handoff``) on the databases, sign-off constraints and flat timing reports of
-runs top-09 and shard-10 and of runs top-12 and shard-12.
+runs top-09 and shard-10 and of runs top-12 and shard-12. The present hand-off was built by
+``make do-handoff`` on the databases, sign-off constraints and flat timing reports of runs top-13
+and shard-13.
 
 .. list-table::
    :header-rows: 1
@@ -397,4 +399,4 @@ row says otherwise.
      - top-13 and shard-13, scan shift simulation
    * - Doubled kit cells in the top GDS
      - 0 (176 before the merge was changed)
-     - top-12, hand-off GDS
+     - top-13, hand-off GDS

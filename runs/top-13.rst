@@ -82,7 +82,9 @@ leaf buffer ``clkbuf_leaf_6_clock_row_3_flops_split`` (BUFx24, SLVT), which also
 ``config_decode`` flops 43 um the other way. The buffer's own output slew is 21 ps at SS, so the
 wire makes the slew, and no swap of threshold voltage mends it. The global-route stage's leaf
 repair had these pins under its 50 ps at SS. A buffer beside the far pins needs rerouted wires,
-which the top's ECO stage cannot do yet, so the item stands open in signoff/pending.
+which the top's ECO stage cannot do yet, so the item stands open in signoff/pending. The row was
+written while the recorded run was going; ``signoff run signoff/damodar_peg.toml --only clocks``
+afterwards reads the three items as open (``SIGNOFF PARTIAL ... open: clocks``).
 
 The scan shift simulation shifted all 240 chains on the routed netlists (53,069 flops on chains of
 at most 224), the four-state reset simulation passed, and the targets check passed (hold cells
@@ -117,3 +119,12 @@ shard 5). The shift paths of release 1.2 from ``rst_n`` to the ``_ready`` ports 
 most 575 ps), skew 78.2 and 69.2 ps (at most 90 ps), placements within 6.2 ps of the published
 latency (20 ps), pin transitions at most 56.4 ps (60 ps), boundary hold 34.4 ps (at least 15 ps).
 Release 1.2 (top-12) read insertion 509.4 ps, skew 61.8 and 61.4 ps, and boundary hold 38.0 ps.
+
+Hand-off
+--------
+
+``make do-handoff HANDOFF_RUN_SHARD=shard-13 HANDOFF_RUN_TOP=top-13`` (32 minutes, after flat
+timing) holds the views of both runs and the flat timing reports. The hand-off SDC check passed all
+18 files with every budget within 0.000 ps of the sign-off run's (references
+``u_egress_arbiter.entry[0][2033]`` at SS and ``g_return[4].u_return_link.data[0][239]`` at FF in
+the top's ``func``), and the GDS check found no leaf cell doubled in either GDS.
