@@ -40,6 +40,15 @@ non-zero on a miss or on a figure that it cannot compute, and each has a bad cas
        clock pin as the shard counts it, and the transition at each shard's clock pin against the
        60 ps at which the latency is published
      - ``make test-targets``: six faulty figure sets, and a session without parasitics
+   * - Clock slew on the routed top
+     - The top's leaf stage (``make leaf-damodar_peg``, part of ``make final-damodar_peg``)
+     - Every register clock pin's transition at TT on the routed top's extracted wires, after the
+       stage's moves to sibling leaves, against 55 ps, and the router's violations after its
+       routing: the stage fails on a pin over or on any violation. It is a flow stage, not a
+       sign-off check; the top's sign-off judges clock slew against 60 ps with its own extraction
+     - ``make test-leaf-damodar_peg``: the routed top without the stage's moves, where three
+       ``u_spine_2`` clock pins read 59.9 to 61.2 ps at TT (run top-14's routed database, which
+       is top-13's)
    * - Hold on the routed top
      - The top's swap stage (``make swap-damodar_peg``, part of ``make final-damodar_peg``)
      - Setup and hold at SS and FF in ``func``, ``shift`` and ``capture`` on the routed top's
@@ -85,9 +94,10 @@ check allows up to 58%, the ceiling of the floorplan check.
 CI runs the reset simulation, the scan simulation of the stitched shard and the bad cases of the
 scan simulation, the reset simulation, the targets check and the shard's floorplan and design
 checks. Two bad cases need the top's own layout, which CI does not build, and run by hand: the
-top's floorplan check (``make check-damodar_peg-bad``, on the stitched placement) and the swap
-stage (``make test-swap-damodar_peg``, on the routed top). The floorplan check's bad case failed as
-it should on run top-06's databases, and the swap stage's on run top-08's. The hand-off checks'
+top's floorplan check (``make check-damodar_peg-bad``, on the stitched placement), the leaf stage
+(``make test-leaf-damodar_peg``) and the swap stage (``make test-swap-damodar_peg``), both on the
+routed top. The floorplan check's bad case failed as it should on run top-06's databases, the leaf
+stage's on run top-14's and the swap stage's on run top-08's. The hand-off checks'
 bad cases (``make test-handoff``, ``make test-handoff-sdc``) also need the layouts and run by hand;
 both failed as they should on runs top-08 and shard-09. The checks on routed databases and flat timing run with the full sign-off
 (``make signoff``).

@@ -750,6 +750,20 @@ already a ``BUFx24``, half of its registers on a copy of it; then each chain is 
 shortened, in up to three rounds, until its registers meet the row's pins plus the latency. Each
 round makes its changes inside an incremental global route of its own.
 
+The copy takes the half of the registers past the median along the longer side of their box, and
+the global routes' estimate can stay under 50 ps where the extracted wire does not. So the leaf
+stage after detailed routing (``flow/damodar_peg/leaf.tcl``) reads every register clock pin at
+TT on the extracted routes, the corner at which sign-off judges clock slew, and moves each pin over
+55 ps to the nearest other leaf buffer on the same input net that has fewer than 30 sinks and
+stands nearer to the pin. Such a sibling has the same clock path up to the leaf, and the same
+gating, so a move changes only the delay of the leaf wire to the moved pins. No cell is added,
+moved or resized. The two leaf nets of each move lose their wires and are routed again around the
+kept wires. The router also rips up kept wires where it finds violations, and it can stop there
+on a pin of an untouched net that has no access point (DRT-1231). The stage then removes that
+net's wires too and routes again, in up to five tries. It fails if a register clock pin is still
+over 55 ps at TT, or if routing leaves a violation. A top with no pin over the limit passes the
+stage unchanged.
+
 Shard tree
 ~~~~~~~~~~
 

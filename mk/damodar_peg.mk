@@ -19,6 +19,7 @@ SHARD_LEF ?= $(SHARD)/peg_shard.lef
 SHARD_LIB_SLOW ?= $(SHARD)/peg_shard_slow.lib
 export SHARD_LIB_SLOW := $(abspath $(SHARD_LIB_SLOW))
 SHARD_LIB_FAST ?= $(SHARD)/peg_shard_fast.lib
+SHARD_LIB_TYP ?= $(SHARD)/peg_shard_typ.lib
 SHARD_GDS ?= $(SHARD)/6_final.gds
 TOP_NETLIST ?= $(TOP)/1_synth.v
 TOP_PLACE_DENSITY ?= 0.55
@@ -43,7 +44,7 @@ top_stage = $(STAGE) $(TOP) $(1) $(TOP)/$(1).odb \
   "$(2) $(TOP_COMMON_TCL) $(TOP_FLOW)/$(3).tcl $(SHARD_LEF) $(SHARD_LIB_SLOW)" "$(4) threads=$(NUM_CORES)" -- \
   env LEVEL=damodar_peg LEVEL_DIR=$(TOP) STAGE_INPUT=$(firstword $(2)) STAGE_OUTPUT=$(TOP)/$(1).odb \
   TOP_FLOW=$(TOP_FLOW) SHARD_LEF=$(SHARD_LEF) SHARD_LIB_SLOW=$(SHARD_LIB_SLOW) \
-  SHARD_LIB_FAST=$(abspath $(SHARD_LIB_FAST)) SHARD_GDS=$(abspath $(SHARD_GDS)) \
+  SHARD_LIB_FAST=$(abspath $(SHARD_LIB_FAST)) SHARD_LIB_TYP=$(abspath $(SHARD_LIB_TYP)) SHARD_GDS=$(abspath $(SHARD_GDS)) \
   TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) SHARD_LATENCY=$(SHARD_LATENCY) $(TOP_OPENROAD) $(TOP_FLOW)/$(3).tcl
 
 .PHONY: synth-damodar_peg
@@ -101,11 +102,31 @@ route-damodar_peg: global-route-damodar_peg
 eco-damodar_peg: route-damodar_peg
 	@$(call top_corner_stage,5_3_eco,$(TOP)/5_2_route.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/clock_report.tcl,eco,latency=$(SHARD_LATENCY))
 
+# Clock leaf ECO on the routed database: register clock pins over the stage's transition limit at
+# TT move to the nearest other leaf buffer on the same input net, and only those leaf nets are
+# routed again (leaf.tcl says why). With no pin over the limit the database passes unchanged.
+.PHONY: leaf-damodar_peg
+leaf-damodar_peg: route-damodar_peg
+	@$(call top_stage,5_3_leaf,$(TOP)/5_2_route.odb $(TOP_FLOW)/extract.tcl $(SHARD_LIB_TYP),leaf,)
+
+# The leaf stage's check must fail on the routed top of run top-13 with no move: two spine_2 clock
+# pins read 61.2 and 60.3 ps at TT there, over the stage's 55 ps.
+.PHONY: test-leaf-damodar_peg
+test-leaf-damodar_peg:
+	@mkdir -p build/top_flow/leaf_bad
+	if env PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DIR=build/top_flow/leaf_bad \
+	  STAGE_INPUT=$(TOP)/5_2_route.odb STAGE_OUTPUT=build/top_flow/leaf_bad/out.odb TOP_FLOW=$(TOP_FLOW) \
+	  SHARD_LIB_TYP=$(abspath $(SHARD_LIB_TYP)) LEAF_REPAIR=0 \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/leaf.tcl > build/top_flow/leaf_bad/leaf.log 2>&1; then \
+	  echo "the leaf stage passed a top with clock pins over its limit"; exit 1; fi
+	grep "register clock pins over" build/top_flow/leaf_bad/leaf.log
+	@echo "the leaf stage failed the bad case as it should"
+
 # Hold and removal in the test modes, which no earlier stage times, by threshold-voltage swaps on
 # the routed database: same footprints, no routing (swap.tcl says why).
 .PHONY: swap-damodar_peg
-swap-damodar_peg: route-damodar_peg
-	@$(call top_corner_stage,5_3_swap,$(TOP)/5_2_route.odb $(TOP_FLOW)/extract.tcl,swap,)
+swap-damodar_peg: leaf-damodar_peg
+	@$(call top_corner_stage,5_4_swap,$(TOP)/5_3_leaf.odb $(TOP_FLOW)/extract.tcl,swap,)
 
 # The swap stage's check must fail on the routed top with no swaps: hold at FF in func and capture
 # is under the stage's 3 ps there (1.6 ps in run top-08; the reset's removal in shift in top-06).
@@ -123,7 +144,7 @@ test-swap-damodar_peg:
 # Fill, the final database, its GDS merged with the shard's, the picture and the stage report
 .PHONY: final-damodar_peg
 final-damodar_peg: swap-damodar_peg
-	@$(call top_corner_stage,6_final,$(TOP)/5_3_swap.odb $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/shard_gds.py $(wildcard $(SHARD_GDS)),final,)
+	@$(call top_corner_stage,6_final,$(TOP)/5_4_swap.odb $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/shard_gds.py $(wildcard $(SHARD_GDS)),final,)
 	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(TOP)/6_final.odb PICTURE_FILE=$(TOP)/6_final.png \
 	  $(TOP_OPENROAD) flow/common/picture.tcl > $(TOP)/logs/6_final_picture.log 2>&1
 

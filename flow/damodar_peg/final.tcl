@@ -79,15 +79,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts $summary "cells $cells, with $fill fill, decap and tap cells besides"
-# the router's own count
-set drc_report $reports/5_2_route_drc.rpt
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set drc_count [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-  puts $summary "detailed routing left $drc_count violations"
-} else {
-  puts $summary "detailed routing: no report at $drc_report, violations not counted"
+# the router's own counts: detailed routing, and the leaf stage's routing around its kept wires
+foreach {stage drc_report} [list "detailed routing" $reports/5_2_route_drc.rpt \
+    "the leaf stage's routing" $reports/5_3_leaf_drc.rpt] {
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set drc_count [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    puts $summary "$stage left $drc_count violations"
+  } else {
+    puts $summary "$stage: no report at $drc_report, violations not counted"
+  }
 }
 close $summary
 puts [exec cat $reports/6_final.txt]

@@ -347,14 +347,14 @@ if {[info exists ::env(SWAP_MODE)]} {
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 file mkdir $reports
-set spef $level_dir/5_3_swap.spef
+set spef $level_dir/5_4_swap.spef
 exec env EXTRACT_DATABASE=$::env(STAGE_INPUT) EXTRACT_SPEF=$spef \
-  openroad -exit -no_init -threads 1 $::env(TOP_FLOW)/extract.tcl >$reports/5_3_swap_extract.log 2>@1
+  openroad -exit -no_init -threads 1 $::env(TOP_FLOW)/extract.tcl >$reports/5_4_swap_extract.log 2>@1
 
 proc session {mode input output repair {part ""}} {
   global spef reports slacks
   if {$part eq ""} { set part [expr {$repair ? "repair" : "check"}] }
-  set log $reports/5_3_swap_${mode}_$part.log
+  set log $reports/5_4_swap_${mode}_$part.log
   if {[catch {exec env SWAP_MODE=$mode SWAP_INPUT=$input SWAP_OUTPUT=$output SWAP_SPEF=$spef SWAP_SLACKS=$slacks \
       SWAP_REPAIR=$repair openroad -exit -no_init -threads [ord::thread_count] $::env(TOP_FLOW)/swap.tcl \
       >$log 2>@1} message]} {
@@ -378,17 +378,17 @@ set summary [list "Threshold-voltage swap on the routed top (hold margin $hold_m
   $setup_margin ps sped up through cells with hold above $hold_floor ps; clock gates whose registers\
   come $gate_late ps after the mean sped up)"]
 set current $::env(STAGE_INPUT)
-set slacks $level_dir/5_3_swap_func_setup.txt
+set slacks $level_dir/5_4_swap_func_setup.txt
 file delete $slacks
-lappend summary [lindex [session func $current $level_dir/5_3_swap_check.odb 0 slacks] end]
+lappend summary [lindex [session func $current $level_dir/5_4_swap_check.odb 0 slacks] end]
 foreach mode $repair_modes {
-  set output $level_dir/5_3_swap_$mode.odb
+  set output $level_dir/5_4_swap_$mode.odb
   lappend summary {*}[session $mode $current $output 1]
   set current $output
 }
 set failed 0
 foreach mode [concat func $test_modes] {
-  set lines [session $mode $current $level_dir/5_3_swap_check.odb 0]
+  set lines [session $mode $current $level_dir/5_4_swap_check.odb 0]
   set last [lindex $lines end]
   lappend summary $last
   if {![regexp {setup (\S+) ps at SS, hold (\S+) ps at SS, (\S+) ps at FF} $last -> setup hold_slow hold_fast]} {
@@ -399,10 +399,10 @@ foreach mode [concat func $test_modes] {
     set failed 1
   }
 }
-file delete $level_dir/5_3_swap_check.odb
-set handle [open $reports/5_3_swap.txt w]
+file delete $level_dir/5_4_swap_check.odb
+set handle [open $reports/5_4_swap.txt w]
 puts $handle [join $summary \n]
 close $handle
 puts [join $summary \n]
-if {$failed} { error "swap: a mode is under its slack after the swaps, see $reports/5_3_swap.txt" }
+if {$failed} { error "swap: a mode is under its slack after the swaps, see $reports/5_4_swap.txt" }
 file copy -force $current $::env(STAGE_OUTPUT)
