@@ -79,11 +79,11 @@ in ``make signoff``. A row marked partly has a part that no run reaches.
        their mean, placements within 5 ps, top registers within 20 ps of the shard span. This gives
        580 ps of insertion and 90 ps of skew.
      - ``make flat-timing`` (in ``make signoff``): insertion, skew and each placement's mean
-       latency against the published one, at SS and FF. Met in run top-13 on shard-13, with
-       insertion 548.9 ps, skew 78.2 ps at SS and 69.2 ps at FF, and placements 185.6 to 186.2 ps
+       latency against the published one, at SS and FF. Met in run top-14 on shard-13, with
+       insertion 550.9 ps, skew 78.4 ps at SS and 69.2 ps at FF, and placements 185.6 to 186.2 ps
        against the published 191.8 ps. The shard's latest sink is 21.7 ps after its mean, the
        placements lie 5.6 to 6.2 ps from the published latency and the latest top register is
-       26.6 ps after the latest shard sink, so three budgets of the fix are missed
+       27.2 ps after the latest shard sink, so three budgets of the fix are missed
        (*Damodar-PEG specification*, section Budgets).
    * - R6
      - Bumps 100 um apart per rail could not hold the top's drop. Scaled from measured ASAP7 grids,

@@ -7,14 +7,15 @@ runs on one functional clock, ``core_clk`` at 800 MHz, taken from the chip's PLL
 four of these blocks to cover 8,192 symbols. The ports, words and behaviour are given in
 *Damodar-PEG interface*, and the structure, floorplan and clocking in *Damodar-PEG specification*.
 
-These notes describe run top-13, built on the views of shard run shard-13, whose layout is that of
-release 1.2's shard (run shard-12). The top's sign-off passes every check but one, the clock slew
-at two register clock pins, which stands open (see the README's Status), and flat timing over both
-levels passes. The outline, the pins, the budgets and the set of views are those of release 1.2
-(tag ``v1.2``, run top-12 on shard-12), whose top RTL takes a ``tick_period`` write late and drops
-its handshake outputs between clock edges when ``rst_n`` falls. Each measured figure names the run
-that gave it. The Figures section at the end collects them all, so that a later run can replace
-them in one place.
+These notes describe run top-14, built on the views of shard run shard-13, whose layout is that of
+release 1.2's shard (run shard-12). Run top-14 is run top-13's routed top with three register
+clock pins moved to a nearer leaf buffer by the flow's leaf stage. The top's and the shard's
+sign-offs pass, and flat timing over both levels passes. The outline, the pins, the budgets and the
+set of views are those of release 1.2 (tag ``v1.2``, run top-12 on shard-12), whose top RTL takes
+a ``tick_period`` write late and drops its handshake outputs between clock edges when ``rst_n``
+falls. Each measured figure names the run that gave it. The Figures section at the end collects
+them all, so that a later run can replace them in one
+place.
 
 Outline and pins
 ----------------
@@ -111,10 +112,10 @@ latency.
 
 The insertion delay from the PLL pin to the latest register or SRAM clock pin must be at most
 590 ps at SS, and the skew over all of them at most 100 ps, both measured in flat extracted timing
-over the top and its shards. In flat timing of run top-13 on shard-13 the insertion was 548.9 ps,
-41.1 ps under the budget, and the skew 78.2 ps at SS and 69.2 ps at FF. The eight shard clock pins
-saw the clock 300.2 to 308.8 ps after the PLL pin at SS (final stage of run top-13), 8.6 ps apart
-against the 10 ps of the specification, with a transition of 52.6 to 56.4 ps at the pins' loads in
+over the top and its shards. In flat timing of run top-14 on shard-13 the insertion was 550.9 ps,
+39.1 ps under the budget, and the skew 78.4 ps at SS and 69.2 ps at FF. The eight shard clock pins
+saw the clock 301.6 to 310.2 ps after the PLL pin at SS (final stage of run top-14), 8.6 ps apart
+against the 10 ps of the specification, with a transition of 52.7 to 56.4 ps at the pins' loads in
 flat timing, against the 60 ps that the shard assumes.
 
 Arrival at the port registers
@@ -122,13 +123,13 @@ Arrival at the port registers
 
 The port budgets below count from the clock arrival at one reference register of the top. That
 register is the one whose arrival, taken midway between early and late, lies nearest the mean over
-all the top's registers, and the constraints pick it in each timing session. For run top-13 the
+all the top's registers, and the constraints pick it in each timing session. For run top-14 the
 reference in ``func`` was ``u_egress_arbiter.entry[0][2033]`` at SS and
-``g_return[4].u_return_link.data[0][239]`` at FF (as sign-off's constraints name them), and sign-off read the
-mean clock arrival at the port registers as 463.6 ps after the ``core_clk`` pin at SS and 319.2 ps
-at FF (run top-13). Those arrivals are taken midway between early and late, as the budgets take
-them. The late arrivals at all the top's registers, the port registers among them, were 470.7 to
-548.9 ps after the pin at SS (final stage of run top-13), and the port registers lay within 47.3 ps
+``u_egress_arbiter.entry[0][390]`` at FF (as sign-off's constraints name them), and sign-off read the
+mean clock arrival at the port registers as 465.2 ps after the ``core_clk`` pin at SS and 320.9 ps
+at FF (run top-14). Those arrivals are taken midway between early and late, as the budgets take
+them. The late arrivals at all the top's registers, the port registers among them, were 472.5 to
+550.9 ps after the pin at SS (final stage of run top-14), and the port registers lay within 47.4 ps
 of their mean.
 
 The chip must balance its feed handlers, gateway and cross consumer against this arrival. For
@@ -150,7 +151,7 @@ Runs shard-12 and shard-13 published 191.8 ps over 5,304 sinks (earliest 177.6 p
 60 ps transition, within the specification's 240 ps (271.9 ps in release 1.1). The arrival at the
 loads of the pin was 12.1 ps. The seven SRAM clock pins saw the clock 182.4 to 206.9 ps after the
 shard pin. Flat timing must match the published latency within 20 ps at all eight placements. In
-flat timing of run top-13 on shard-13 the placements read 185.6 to 186.2 ps at SS against
+flat timing of run top-14 on shard-13 the placements read 185.6 to 186.2 ps at SS against
 191.8 ps, counted from the shard pin on the same terms as the published figure.
 
 Port budgets
@@ -221,7 +222,7 @@ hand-off of release 1.0 was built by ``make handoff`` on the databases of runs t
 shard-08, and those of releases 1.1 and 1.2 by their release runs (``make release``, whose last
 step is ``make do-handoff``) on the databases, sign-off constraints and flat timing reports of
 runs top-09 and shard-10 and of runs top-12 and shard-12. The present hand-off was built by
-``make do-handoff`` on the databases, sign-off constraints and flat timing reports of runs top-13
+``make do-handoff`` on the databases, sign-off constraints and flat timing reports of runs top-14
 and shard-13.
 
 .. list-table::
@@ -286,7 +287,7 @@ and shard-13.
 The SRAM cell (``fakeram_256x128``) in both GDS files is empty, because the kit's fakeram has no
 layout. The SRAMs are present only as LEF and Liberty views, and a real SRAM layout must take the
 cell's place in the chip's GDS. The top GDS defines every cell once. The shard's GDS carries its own copies of the kit's cells and
-of the via cells, so the final stage merges a copy of it in which the 173 cells (runs top-12 and top-13) that the kit's GDS
+of the via cells, so the final stage merges a copy of it in which the 173 cells (runs top-12 to top-14) that the kit's GDS
 and the top's vias also define are emptied, after checking that each is identical to the cell that
 replaces it. The hand-off's GDS check fails on a leaf cell whose shapes are all doubled.
 
@@ -329,23 +330,23 @@ row says otherwise.
      - (268.222, 0) to (308.222, 30.000) um
      - top-12, routed database
    * - Insertion, PLL pin to the latest sink
-     - 548.9 ps at SS (limit 590 ps), 388.2 ps at FF
-     - top-13 with shard-13, flat
+     - 550.9 ps at SS (limit 590 ps), 390.1 ps at FF
+     - top-14 with shard-13, flat
    * - Skew over all registers and SRAM clock pins
-     - 78.2 ps at SS, 69.2 ps at FF (limit 100 ps)
-     - top-13 with shard-13, flat
+     - 78.4 ps at SS, 69.2 ps at FF (limit 100 ps)
+     - top-14 with shard-13, flat
    * - PLL pin to the shard clock pins
-     - 300.2 to 308.8 ps at SS (spread 8.6 ps, limit 10 ps)
-     - top-13, final stage
+     - 301.6 to 310.2 ps at SS (spread 8.6 ps, limit 10 ps)
+     - top-14, final stage
    * - Clock transition at the shard pins
-     - 52.6 to 56.4 ps at SS (60 ps assumed by the shard)
-     - top-13 with shard-13, flat
+     - 52.7 to 56.4 ps at SS (60 ps assumed by the shard)
+     - top-14 with shard-13, flat
    * - Top registers
-     - 470.7 to 548.9 ps after the PLL pin at SS
-     - top-13, final stage
+     - 472.5 to 550.9 ps after the PLL pin at SS
+     - top-14, final stage
    * - Mean arrival at the port registers
-     - 463.6 ps at SS, 319.2 ps at FF
-     - top-13, sign-off
+     - 465.2 ps at SS, 320.9 ps at FF
+     - top-14, sign-off
    * - Published shard latency
      - 191.8 ps at a 60 ps pin transition (177.6 to 213.5 ps), limit 240 ps
      - shard-12 and shard-13
@@ -354,49 +355,48 @@ row says otherwise.
      - shard-12
    * - Placement latencies
      - 185.6 to 186.2 ps at SS against 191.8 ps (limit 20 ps)
-     - top-13 with shard-13, flat
+     - top-14 with shard-13, flat
    * - Flat setup, ``func``
-     - +33.1 ps at SS (``order_valid`` into the ingress skid)
-     - top-13 with shard-13, flat
+     - +32.7 ps at SS (``order_valid`` into the ingress skid)
+     - top-14 with shard-13, flat
    * - Flat setup, ``shift`` and ``capture``
-     - +4,881.1 ps at SS
-     - top-13 with shard-13, flat
+     - +4,880.6 ps at SS
+     - top-14 with shard-13, flat
    * - Flat hold
-     - +6.2 ps at FF (inside shard 7); removal of ``rst_n`` at SS +22.1 ps in ``capture``, +22.6 ps
+     - +6.2 ps at FF (inside shard 4); removal of ``rst_n`` at SS +21.4 ps in ``capture``, +21.8 ps
        in ``shift``
-     - top-13 with shard-13, flat
+     - top-14 with shard-13, flat
    * - Hold across the shard boundaries
-     - at least 34.4 ps at FF (into shard 5; limit 15 ps)
-     - top-13 with shard-13, flat
+     - at least 34.3 ps at FF (into shard 5; limit 15 ps)
+     - top-14 with shard-13, flat
    * - Top setup and hold on the shard's model
-     - +24.8 ps and +8.8 ps (estimates); removal of ``rst_n`` at SS in ``shift`` and ``capture``
-       +24.5 ps
-     - top-13, sign-off
+     - +24.4 ps and +8.3 ps (estimates); removal of ``rst_n`` at SS in ``shift`` and ``capture``
+       +24.4 ps
+     - top-14, sign-off
    * - Shard setup and hold
      - +47.2 ps and +6.0 ps (SRAM paths are estimates)
      - shard-13, sign-off
    * - Slew over 320 ps
      - none in the top or the shard
-     - top-13 and shard-13, sign-off
+     - top-14 and shard-13, sign-off
    * - Clock slew over 60 ps at TT
-     - two register clock pins of ``u_spine_2`` in the top at up to 61.2 ps, open; none in the
-       shard (39.2 ps)
-     - top-13 and shard-13, sign-off
+     - none in the top (42.9 ps) or the shard (39.2 ps)
+     - top-14 and shard-13, sign-off
    * - Static IR drop in the shard
      - 0.449% on ``VDD``, 0.471% on ``VSS`` (limit 0.5%, estimate)
      - shard-13, sign-off
    * - Static IR drop in the top
      - 1.262% on ``VDD``, 0.984% on ``VSS`` (limit 2.5%, estimate)
-     - top-13, sign-off
+     - top-14, sign-off
    * - Power in the testbench's sustained workload at TT
      - 25.4 mW per shard, 214.6 mW for the block (estimates)
-     - shard-13 and top-13, sign-off
+     - shard-13 and top-14, sign-off
    * - Least SRAM power
      - 2.290 mW (estimate)
      - shard-12
    * - Scan chains
      - 48 of at most 224 flops in the top, 24 of at most 221 in each shard
-     - top-13 and shard-13, scan shift simulation
+     - top-14 and shard-13, scan shift simulation
    * - Doubled kit cells in the top GDS
      - 0 (176 before the merge was changed)
-     - top-13, hand-off GDS
+     - top-14, hand-off GDS

@@ -881,7 +881,7 @@ unless the table says otherwise.
      - Measured
    * - PLL pin to each shard clock pin
      - At most 320 ps, the eight pins within 10 ps of each other
-     - 300.2 to 308.8 ps, 8.6 ps apart (run top-13, final stage)
+     - 301.6 to 310.2 ps, 8.6 ps apart (run top-14, final stage)
    * - Published shard latency
      - About 220 ps, at most 240 ps
      - 191.8 ps at the 60 ps pin transition (runs shard-12 and shard-13)
@@ -892,22 +892,22 @@ unless the table says otherwise.
    * - Each placement's mean against the published latency
      - Within 5 ps by design (20 ps is the specification's limit)
      - 185.6 to 186.2 ps against 191.8 ps, so 5.6 to 6.2 ps early: missed, within the
-       specification's 20 ps (run top-13 on shard-13, flat)
+       specification's 20 ps (run top-14 on shard-13, flat)
    * - Top registers
      - Inside the span of all shard sinks, widened by 20 ps at each end
-     - 470.7 to 548.9 ps against shard sinks at about 477.8 to 522.3 ps (the pins plus shard-13's
-       sinks), so 26.6 ps after the latest: missed (run top-13, final stage)
+     - 472.5 to 550.9 ps against shard sinks at about 479.2 to 523.7 ps (the pins plus shard-13's
+       sinks), so 27.2 ps after the latest: missed (run top-14, final stage)
    * - Insertion, PLL pin to the latest sink
      - 320 + 240 + 20 = 580 ps, under 590 ps
-     - 548.9 ps (run top-13 on shard-13, flat)
+     - 550.9 ps (run top-14 on shard-13, flat)
    * - Skew over all ``core_clk`` registers and SRAM clock pins
      - 50 + 2 x 20 = 90 ps, under 100 ps
-     - 78.2 ps, and 69.2 ps at FF (run top-13 on shard-13, flat)
+     - 78.4 ps, and 69.2 ps at FF (run top-14 on shard-13, flat)
 
 The 320 ps for the shard pins is what the 590 ps insertion limit leaves after the largest
 published latency, the 20 ps spread and 10 ps of margin. The nine cells from the PLL pin take about
-33 to 34 ps each with their wires, and the pins saw the clock 300.2 to 308.8 ps after the PLL pin
-(run top-13, final stage). All pins have the same cells on nearly the same lengths, so the spread of the
+33 to 34 ps each with their wires, and the pins saw the clock 301.6 to 310.2 ps after the PLL pin
+(run top-14, final stage). All pins have the same cells on nearly the same lengths, so the spread of the
 eight pins comes mainly from how their wires are routed. The published latency is set by the
 shard's five cells and by the balancing, which pads early leaves up to 10 ps over the median leaf.
 
@@ -918,11 +918,11 @@ The insertion budget adds the pins' 320 ps, the largest published latency and th
 20 ps. Both sums leave 10 ps (case R5), and a placement 5 ps late still leaves 5 ps of insertion.
 
 Three of these budgets are missed. The latest sink of run shard-12 comes 21.7 ps after the shard's
-mean, flat timing of run top-13 reads every placement 5.6 to 6.2 ps under the published latency,
+mean, flat timing of run top-14 reads every placement 5.6 to 6.2 ps under the published latency,
 and the latest top register, in the data register of ``u_spine_0`` behind its clock gate, comes
-26.6 ps after the latest shard sink. The specification's own limits are met all the same: skew
-78.2 ps against 100 ps, insertion 548.9 ps against 590 ps and every placement within 6.2 ps of the
-published latency against 20 ps (run top-13 on shard-13, flat).
+27.2 ps after the latest shard sink. The specification's own limits are met all the same: skew
+78.4 ps against 100 ps, insertion 550.9 ps against 590 ps and every placement within 6.2 ps of the
+published latency against 20 ps (run top-14 on shard-13, flat).
 
 Hold at the shard boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -263,6 +263,14 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
      - 0
      - 0
      - 310,330
+   * - :doc:`top-14`
+     - routed, top-13 through the new leaf stage (three clock pins moved), SIGNOFF PASS
+     - +24.4 (flat +32.7)
+     - 0 (flat 0)
+     - +8.3 (flat +6.2; reset removal +24.4 at SS, flat +21.4)
+     - 0
+     - 0
+     - 310,330
 
 Run :doc:`eco-01` is a probe of the ECO stage on shard-08's routed database, not a build. Run
 :doc:`eco-02` holds the three tries of the top's ECO stage on top-04's routed database, none of
@@ -274,10 +282,13 @@ trees routed, in runs :doc:`shard-11`, :doc:`top-10` and :doc:`top-11` (release 
 release; empty cells were not measured). Release 1.2 is runs :doc:`shard-12` and :doc:`top-12`,
 built from a clean checkout, whose databases are byte for byte those of shard-11 and top-11.
 Runs :doc:`shard-13` and :doc:`top-13` rebuild both levels for the RTL repairs of commit 57d6d9a:
-the shard is shard-12's layout again, and the top is laid out anew.
+the shard is shard-12's layout again, and the top is laid out anew. Run :doc:`top-14` takes
+top-13's routed top through the leaf stage, which moves the three clock pins that top-13's sign-off
+read over the slew limit, and through the swap and final stages again.
 
-.. image:: top-13_routed.png
+.. image:: top-14_routed.png
    :width: 300
 
-The picture shows the routed top of run top-13, made from its final database with
-``flow/common/picture.tcl``. ``damodar_peg_routed.png`` is that of run top-12 (release 1.2).
+The picture shows the routed top of run top-14, made from its final database with
+``flow/common/picture.tcl``. ``top-13_routed.png`` is that of run top-13, and
+``damodar_peg_routed.png`` that of run top-12 (release 1.2).

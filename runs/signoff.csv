@@ -7,14 +7,14 @@ damodar_peg,core_area_um2,308371
 damodar_peg,die_area_um2,310330
 damodar_peg,excepted_endpoints,6
 damodar_peg,exceptions,11
-damodar_peg,hold_slack_ns,0.008832
+damodar_peg,hold_slack_ns,0.008343
 damodar_peg,max_delays_ns,1.25
 damodar_peg,period_ns,1.25
-damodar_peg,power_mw,214.573
-damodar_peg,setup_slack_ns,0.024813
+damodar_peg,power_mw,214.571
+damodar_peg,setup_slack_ns,0.024392
 damodar_peg,synth_cells,29636
 damodar_peg,timed_endpoints,76027
-damodar_peg,wire_length_um,873229
+damodar_peg,wire_length_um,873196
 peg_shard,bench_events_per_kcycle,3994
 peg_shard,bench_quote_to_cross_cycles,18
 peg_shard,bench_same_symbol_spacing_cycles,2
