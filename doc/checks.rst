@@ -93,7 +93,7 @@ check allows up to 58%, the ceiling of the floorplan check.
 
 CI runs the reset simulation, the scan simulation of the stitched shard and the bad cases of the
 scan simulation, the reset simulation, the targets check and the shard's floorplan and design
-checks. Two bad cases need the top's own layout, which CI does not build, and run by hand: the
+checks. Three bad cases need the top's own layout, which CI does not build, and run by hand: the
 top's floorplan check (``make check-damodar_peg-bad``, on the stitched placement), the leaf stage
 (``make test-leaf-damodar_peg``) and the swap stage (``make test-swap-damodar_peg``), both on the
 routed top. The floorplan check's bad case failed as it should on run top-06's databases, the leaf

@@ -7,15 +7,14 @@ runs on one functional clock, ``core_clk`` at 800 MHz, taken from the chip's PLL
 four of these blocks to cover 8,192 symbols. The ports, words and behaviour are given in
 *Damodar-PEG interface*, and the structure, floorplan and clocking in *Damodar-PEG specification*.
 
-These notes describe run top-14, built on the views of shard run shard-13, whose layout is that of
-release 1.2's shard (run shard-12). Run top-14 is run top-13's routed top with three register
-clock pins moved to a nearer leaf buffer by the flow's leaf stage. The top's and the shard's
-sign-offs pass, and flat timing over both levels passes. The outline, the pins, the budgets and the
-set of views are those of release 1.2 (tag ``v1.2``, run top-12 on shard-12), whose top RTL takes
-a ``tick_period`` write late and drops its handshake outputs between clock edges when ``rst_n``
-falls. Each measured figure names the run that gave it. The Figures section at the end collects
-them all, so that a later run can replace them in one
-place.
+These notes describe release 1.3, run top-14, built on the views of shard run shard-13, whose layout
+is that of release 1.2's shard (run shard-12). Run top-14 is run top-13's routed top with three
+register clock pins moved to a nearer leaf buffer by the flow's leaf stage. The top's and the
+shard's sign-offs pass with the release bars, and flat timing over both levels passes. The outline,
+the pins, the budgets and the set of views are those of release 1.2 (tag ``v1.2``, run top-12 on
+shard-12), whose top RTL takes a ``tick_period`` write late and drops its handshake outputs between
+clock edges when ``rst_n`` falls. Each measured figure names the run that gave it. The Figures
+section at the end collects them all, so that a later run can replace them in one place.
 
 Outline and pins
 ----------------
@@ -221,9 +220,9 @@ them is committed. It stops when the flat timing reports are missing, unless
 hand-off of release 1.0 was built by ``make handoff`` on the databases of runs top-04 and
 shard-08, and those of releases 1.1 and 1.2 by their release runs (``make release``, whose last
 step is ``make do-handoff``) on the databases, sign-off constraints and flat timing reports of
-runs top-09 and shard-10 and of runs top-12 and shard-12. The present hand-off was built by
+runs top-09 and shard-10 and of runs top-12 and shard-12. The hand-off of release 1.3 was built by
 ``make do-handoff`` on the databases, sign-off constraints and flat timing reports of runs top-14
-and shard-13.
+and shard-13, beside the recorded sign-off run of the top and before its release run.
 
 .. list-table::
    :header-rows: 1

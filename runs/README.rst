@@ -264,7 +264,8 @@ flat over both levels where ``make flat-timing`` ran. The area is the die that s
      - 0
      - 310,330
    * - :doc:`top-14`
-     - routed, top-13 through the new leaf stage (three clock pins moved), SIGNOFF PASS
+     - routed, top-13 through the new leaf stage (three clock pins moved), SIGNOFF PASS, release
+       bars passed (release 1.3)
      - +24.4 (flat +32.7)
      - 0 (flat 0)
      - +8.3 (flat +6.2; reset removal +24.4 at SS, flat +21.4)
@@ -284,7 +285,8 @@ built from a clean checkout, whose databases are byte for byte those of shard-11
 Runs :doc:`shard-13` and :doc:`top-13` rebuild both levels for the RTL repairs of commit 57d6d9a:
 the shard is shard-12's layout again, and the top is laid out anew. Run :doc:`top-14` takes
 top-13's routed top through the leaf stage, which moves the three clock pins that top-13's sign-off
-read over the slew limit, and through the swap and final stages again.
+read over the slew limit, and through the swap and final stages again. Release 1.3 is runs
+:doc:`shard-13` and :doc:`top-14` (``release-1.3-signoff.txt``).
 
 .. image:: top-14_routed.png
    :width: 300

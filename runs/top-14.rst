@@ -66,11 +66,14 @@ Clock slew at TT now reads 42.9 ps at worst (``g_return[4].u_return_link.credit_
 registers 465.2 ps at SS and 320.9 ps at FF, 214.57 mW on the workload at TT with the eight
 shards, IR drop 1.262% on ``VDD`` and 0.984% on ``VSS``, DRC 0, cell area 7,548 um2, wire length
 873,196 um (873,229 um). The ``levels`` check passed on shard-13's recorded run, and
-runs/signoff.csv took the recorded figures. The clock network's own power was not measured in
-this run (3.097 mW in top-13, whose tree differs from this one only in the three moved pins).
+runs/signoff.csv took the recorded figures. ``make clock-report`` on this sign-off reads the top's
+clock network at 3.096 mW (1,041 cells; 3.097 mW in top-13).
 
 ``signoff run signoff/peg_shard.toml -j 4 --release --out build/release/peg_shard`` on shard-13's
-databases gave SIGNOFF PASS with the release bars (29 passed).
+databases gave SIGNOFF PASS with the release bars (29 passed), and after the top's recorded run
+``signoff run signoff/damodar_peg.toml -j 8 --release --out build/release/damodar_peg`` gave
+SIGNOFF PASS with the release bars at the top (30 passed, 62 minutes). These two runs make shard-13
+and top-14 release 1.3 (``release-1.3-signoff.txt`` holds the four runs' check lines).
 
 On the final databases of both levels, the scan shift simulation shifted all 240 chains (53,069
 flops on chains of at most 224), the four-state reset simulation passed (ports open 302 cycles

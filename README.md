@@ -53,7 +53,7 @@ Release 1.2 set the clock tree tighter targets than the specification's limits, 
 | Shard pin transitions, flat | at most 60 ps | 52.6 to 55.5 ps at SS | 52.7 to 56.4 ps at SS (51.2 to 55.0 at FF) |
 | Boundary hold at FF, flat | at least 15 ps | 38.0 ps | 34.3 ps |
 
-The top's total power with the shards is 214.57 mW on the sign-off power run's workload at TT (214.07 mW in release 1.2). The clock network of the top drew 3.097 mW in run top-13; it was not measured again in top-14, whose tree differs only in the three moved pins.
+The top's total power with the shards is 214.57 mW (clock network of the top 3.096 mW, `make clock-report`) on the sign-off power run's workload at TT (214.07 mW in release 1.2).
 
 ## Build
 
@@ -97,7 +97,7 @@ The RTL was frozen at commit bcf2238 and changed once since, at commit 57d6d9a, 
 
 ## Status
 
-The top RTL changed at commit 57d6d9a for two defects (RTL freeze above), and the top was laid out again on the views of the shard, rebuilt from the same inputs (runs shard-13 and top-13). Top-13's sign-off missed only the clock slew at TT, at two register clock pins of spine_2 (up to 61.2 ps against 60 ps, a third at 59.9 ps), at the far end of a leaf that the global-route stage's leaf repair had split. The new leaf stage (5_3_leaf, commit b465e58) moved the three pins to a sibling leaf buffer on the same input net and routed the two leaf nets again around the kept wires (run top-14): the pins read 25.6 to 27.5 ps at TT and their arrivals stayed within 0.7 ps. The shard's recorded sign-off gives SIGNOFF PASS (28 passed), and so does the top's (29 passed, run top-14). Flat timing passes every row (runs/top-14-flat-timing.txt), and so do the scan shift simulation, the four-state reset simulation and the targets check on top-14's databases. The release run of the top (`signoff run --release`) was still going when this was written; release 1.2 (tag `v1.2`) holds the earlier top RTL.
+The top RTL changed at commit 57d6d9a for two defects (RTL freeze above), and the top was laid out again on the views of the shard, rebuilt from the same inputs (runs shard-13 and top-13). Top-13's sign-off missed only the clock slew at TT, at two register clock pins of spine_2 (up to 61.2 ps against 60 ps, a third at 59.9 ps), at the far end of a leaf that the global-route stage's leaf repair had split. The new leaf stage (5_3_leaf, commit b465e58) moved the three pins to a sibling leaf buffer on the same input net and routed the two leaf nets again around the kept wires (run top-14): the pins read 25.6 to 27.5 ps at TT and their arrivals stayed within 0.7 ps. The shard's recorded sign-off gives SIGNOFF PASS (28 passed), and so does the top's (29 passed, run top-14). Flat timing passes every row (runs/top-14-flat-timing.txt), and so do the scan shift simulation, the four-state reset simulation and the targets check on top-14's databases. Both levels' release runs (`signoff run --release`) also give SIGNOFF PASS (shard 29 passed, top 30 passed), so runs shard-13 and top-14 are release 1.3 (below).
 
 - The testbench has three new tests, each seen to fail on the earlier RTL: tick_period writes around a tick boundary, a tick_period write behind a stalled shard, and rst_n falling at points across the cycle with requests held at every port. Every test now also fails when a `_ready` output or the cross port changes other than on a clock edge. The reference model takes a new tick_period from the first tick boundary after the write's own tick.
 - The top's swap stage (now 5_4_swap) also moves a clock gate whose registers come more than 40 ps after the mean one step to a faster threshold voltage, and gives a cell on a functional path under 10 ps of setup the faster variant of its footprint where the hold slack through it is over 60 ps. In runs top-13 and top-14 it took one clock gate to SLVT (top skew 97.3 to 78.2 ps in top-13) and one hold buffer from RVT to LVT (func setup -6.4 to +24.5 ps in top-14). No pin or wire moves.
@@ -113,7 +113,9 @@ Open, each with its figure:
 - The shard's timing model gives each input scalar setup and hold constraints, blind to the slew at the pin (runs/top-06.rst); the top's repair keeps its buffers on the chain-end wires for that reason.
 - At power-up the five `_ready` outputs and `cross_valid` come from flops without an asynchronous reset, so they are undefined until the third core_clk edge with rst_n low (*Damodar-PEG interface*, section Reset).
 
-Release 1.2 (tag `v1.2`, commit 630aa25, runs shard-12 and top-12) was signed off with SIGNOFF PASS and the release bars at both levels. Its top RTL takes a tick_period write only when it leaves the router and drops the handshake outputs between clock edges when rst_n falls.
+Release 1.3 (tag `v1.3`, commit b465e58, runs shard-13 and top-14) is signed off with SIGNOFF PASS and the release bars at both levels (runs/release-1.3-signoff.txt). It was not made by `make release` from a clean checkout: each level's recorded run and then its release run read the build folder's databases, which make keeps at commit b465e58 by their inputs' content (shard-13 built at 57d6d9a and top-13 at e8a94e9 on empty build folders, top-14's leaf, swap and final stages at b465e58), with flat timing, the project's checks and `make do-handoff` on the same databases.
+
+Release 1.2 (tag `v1.2`, commit 630aa25, runs shard-12 and top-12) was signed off with SIGNOFF PASS and the release bars at both levels, and is superseded by release 1.3. Its top RTL takes a tick_period write only when it leaves the router and drops the handshake outputs between clock edges when rst_n falls.
 
 Release 1.1 (tag `v1.1`, commit 987f9c7, runs shard-10 and top-09) was signed off with two of the specification's budgets missed (published shard latency 271.9 ps, shard pins 11.2 ps apart) and is superseded by release 1.2.
 
