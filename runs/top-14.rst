@@ -2,9 +2,9 @@ top-14: the clock leaf stage on top-13's routed top
 ===================================================
 
 Run top-13 left one miss at the top's sign-off: clock slew at TT at the clock pins of two
-``u_spine_2`` flops, up to 61.2 ps against 60 ps, with a third of the same leaf at 59.9 ps. This run adds the leaf stage of commit b465e58
-between detailed routing and the swap stage, on the same inputs as top-13 up to detailed routing,
-with eight threads on cores 0 to 7. Every stage up to ``5_2_route`` was kept by its inputs' content,
+``u_spine_2`` flops, up to 61.2 ps against 60 ps, with a third of the same leaf at 59.9 ps. This
+run adds the leaf stage of commit b465e58 between detailed routing and the swap stage, on the same
+inputs as top-13 up to detailed routing, with eight threads on cores 0 to 7. Every stage up to ``5_2_route`` was kept by its inputs' content,
 so the databases up to the routed top are top-13's.
 
 Leaf stage
@@ -31,7 +31,8 @@ input net, stood 18 to 29 um from the three pins. The stage report (``5_3_leaf.t
 
 The stage's check read the same 61.2 ps at TT as top-13's sign-off. The moved pins' arrivals
 stayed within 0.7 ps. The router loaded every kept wire and found violations among them when it
-read them back (134 in its first tenth, 391 after its first pass), which it mended in four passes.
+read them back (134 a fifth of the way through its first pass, 391 at its end), which it mended in
+four more passes. Which kept nets it rerouted there was not read.
 Each pass walks the whole die, so the routing took 54 minutes with a peak of 32.4 GB, against 91
 minutes for the full detailed route. The first try stopped in its first pass on the
 D pin of an untouched flop, and the second, with that net's wires cleared, routed clean. The
@@ -41,7 +42,7 @@ The swap stage then made the same four swaps as in top-13 (the clock gate ``_437
 SLVT in two rounds, ``hold25381`` from RVT to LVT, two ``rst_n`` buffers from LVT to RVT), and read
 ``func`` at +24.5 ps of setup at SS and 8.3 ps of hold at FF (top-13: +24.9 and 8.8 ps). The final
 stage read the shard pins 301.6 to 310.2 ps after the PLL pin at SS (spread 8.6 ps) and the top
-registers 472.5 to 550.9 ps, 1.4 to 2.0 ps later than in top-13.
+registers 472.5 to 550.9 ps: the pins 1.4 ps and the registers 1.8 to 2.0 ps later than in top-13.
 
 ``make test-leaf-damodar_peg`` ran the stage's check alone on the routed top, without the moves,
 and failed as it should (``3 register clock pins over 55.0 ps at TT``).

@@ -101,7 +101,7 @@ The top RTL changed at commit 57d6d9a for two defects (RTL freeze above), and th
 
 - The testbench has three new tests, each seen to fail on the earlier RTL: tick_period writes around a tick boundary, a tick_period write behind a stalled shard, and rst_n falling at points across the cycle with requests held at every port. Every test now also fails when a `_ready` output or the cross port changes other than on a clock edge. The reference model takes a new tick_period from the first tick boundary after the write's own tick.
 - The top's swap stage (now 5_4_swap) also moves a clock gate whose registers come more than 40 ps after the mean one step to a faster threshold voltage, and gives a cell on a functional path under 10 ps of setup the faster variant of its footprint where the hold slack through it is over 60 ps. In runs top-13 and top-14 it took one clock gate to SLVT (top skew 97.3 to 78.2 ps in top-13) and one hold buffer from RVT to LVT (func setup -6.4 to +24.5 ps in top-14). No pin or wire moves.
-- The leaf stage reads every register clock pin at TT on the extracted routed top and moves each one over 55 ps to the nearest sibling leaf with room; with no pin over, it passes the database unchanged. Its router found 391 violations among the kept wires after its first pass, mended them in four passes (54 minutes; the router's peak memory 32.4 GB), and stopped once on a pin of an untouched net without an access point (DRT-1231), whose wires the stage then cleared. Its check fails on the routed top without the moves (`make test-leaf-damodar_peg`, run by hand).
+- The leaf stage reads every register clock pin at TT on the extracted routed top and moves each one over 55 ps to the nearest sibling leaf with room; with no pin over, it passes the database unchanged. In run top-14 its first routing try stopped on a pin of an untouched net without an access point (DRT-1231). With that net's wires cleared, the second try found 391 violations among the kept wires after its first pass and mended them in four more passes (54 minutes; the router's peak memory 32.4 GB). Its check fails on the routed top without the moves (`make test-leaf-damodar_peg`, run by hand).
 - `make do-handoff` on runs top-14 and shard-13 (build/handoff/) passed: all 18 hand-off SDCs within 0.000 ps of the sign-off run's budgets, and no leaf cell doubled in either GDS.
 
 Open, each with its figure:
